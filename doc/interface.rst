@@ -259,8 +259,18 @@ A memory write is issued as one AXI burst once all its data has arrived. Its
 ``WR_ACK`` is sent after the B response, with SLVERR or DECERR as status. A
 staging write is acknowledged once the store has accepted all its granules. A
 BAD_ADDR write still consumes its data and is then acknowledged with BAD_ADDR.
-Mesh writes are issued in the order their data completes and all use AWID 0,
-so they complete at the memory in that order.
+Mesh writes are issued in the order their last granule arrives and all use
+AWID 0, so they complete at the memory in that order. A W beat may reach the
+port before its AW. A single granule with its first byte above its last byte is
+issued with ``WSTRB`` 0. EXOKAY counts as OK. At most 32 mesh bursts and 32
+mover bursts wait for their B responses at a time.
+
+The acks of one source leave in the order its writes arrived, ABORT acks
+included.
+
+A write request is taken when it enters the write records, and its aperture,
+range and the state of the memory side are decided there. The mover borrows a
+free record only while no write request is waiting there.
 
 Mover
 -----
@@ -318,18 +328,38 @@ destination run, with runs split at 256 granules, followed by the run's
 ``MV_DATA`` flits with granule index 0 upward. The destination node must have
 room for them, and the gateway waits only for its outbound credits.
 
-The queue holds eight descriptors. A descriptor that arrives while the queue is
-full is refused with ``MV_DONE`` QUEUE_FULL to its completion node, and its
+The queue holds eight descriptors, and the running descriptor has left it.
+Fullness is judged when part 0 arrives. A descriptor that arrives while the
+queue is full is refused with ``MV_DONE`` QUEUE_FULL to its completion node, and its
 part 1 is consumed without a count. A part 1 that does not directly follow its
-part 0 is dropped and counted in ``DROP_COUNT``.
+part 0 is dropped and counted in ``DROP_COUNT``, and a part 0 not directly
+followed by its part 1 is discarded without a completion or a count. A refusal
+may be sent between an ``MV_RUN`` and its ``MV_DATA`` flits.
+
+Apertures of the source, destination and scale addresses are decoded once, when
+the descriptor starts, and the walk adds its strides to the translated address.
+An AXI walk may therefore leave the aperture's 4 GB window, and a staging walk
+wraps at 256 granules. BAD_ADDR takes precedence over ABORT. In mode 0 a record
+also closes at the end of every run of the walk.
 
 Descriptors run one at a time, in queue order. A descriptor's first read waits
 until the previous descriptor's last write has its B response or has been
 accepted by the store, so a descriptor that reads what the previous one wrote
 sees the new data. ``MV_DONE`` is sent after the descriptor's own last write
-is complete or its last flit has been sent. The status is the first error seen.
+is complete or its last flit has been sent. The next descriptor may start
+while that ``MV_DONE`` waits for an outbound credit, so a node matches
+completions by descriptor id. The status is the first error seen.
 A granule whose read failed is written with every byte strobe off, or sent to a
-node as zeros, and the walk goes on. A descriptor whose source and destination
+node as zeros, and the walk goes on.
+
+When the memory side goes down, a running descriptor that touches memory stops
+its reads, writes the beats it already holds, closes an open record with one
+granule of strobes off, completes an open node run with zero ``MV_DATA`` flits,
+sends no further runs, and completes with ABORT. A descriptor that touches
+memory neither as source nor as destination carries on. The mover keeps at
+most 128 beats issued and not yet taken from the return buffer. Its beats may
+fill the buffer while it waits for a record or an outbound credit. Neither wait
+needs inbound traffic or R data, so this cannot deadlock. A descriptor whose source and destination
 overlap gives an undefined result.
 
 Transform
@@ -355,7 +385,10 @@ contiguously from the destination address (destination strides are ignored).
 Scale byte ``j`` goes to the scale address plus ``j``. Scale bytes are gathered
 32 to a granule and written when the granule is full or the descriptor ends,
 with byte strobes for a partial granule. To a node, each scale granule is sent
-as its own run of one granule at the scale address plus 32 times its number.
+as its own run of one granule at the scale address plus 32 times its number. A
+data run also ends where a scale granule fills, and that scale run follows at
+once. An error on either beat of a pair gives an output granule with every
+strobe off (zeros to a node) and a scale byte of zero.
 
 Flow control
 ------------
@@ -435,7 +468,8 @@ copy, and the noc side takes the values when it leaves reset.
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. The ports
+fall quiet by the fourth edge of the domain's clock after the pin falls.
 ``noc_in_credit`` and ``noc_out_valid`` stay 0 while the noc side is in reset,
 every AXI valid, ``axi_rready`` and ``axi_bready`` stay 0 while the memory side
 is, and ``apb_pready`` stays 0 while the control side is.
@@ -459,7 +493,8 @@ is, and ``apb_pready`` stays 0 while the control side is.
      - AXI outputs idle.
      - Every outstanding read granule not yet sent gives ``RD_ERR`` ABORT.
        Writes to memory are acknowledged with ABORT once their data has
-       arrived, also those issued and not yet acknowledged. A running
+       arrived, also those issued and not yet acknowledged, and also those
+       whose data arrives after the memory side is back. A running
        descriptor completes with ABORT. Memory requests get ABORT until the
        memory side is back. Staging keeps working.
    * - ``apb_rst_n``
@@ -468,7 +503,11 @@ is, and ``apb_pready`` stays 0 while the control side is.
        Traffic continues.
 
 Every clock gate is held on while its domain is in reset, so every register is
-cleared from any start state.
+cleared from any start state. ``DROP_COUNT`` and ``ERR_COUNT`` are cleared by
+``noc_rst_n``. The six inbound credits are returned only once the noc copies
+of the configuration have been loaded from the control side, a few ``noc_clk``
+cycles plus up to four ``apb_clk`` cycles after the drain, so the first flit
+after a noc reset alone sees ``NODE_ID``.
 
 First access after a reset. The first flit sent after the sixth returned
 credit is served as after power-up. An AR or AW is issued no earlier than the

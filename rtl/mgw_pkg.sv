@@ -1,5 +1,7 @@
 package mgw_pkg;
 
+  /* verilator lint_off UNUSEDPARAM */
+
   // flit header
   localparam int FLIT_W = 288;
   localparam int TYPE_HI = 287;
@@ -44,6 +46,8 @@ package mgw_pkg;
   localparam int REG_MEM_READ = 4;
   localparam int REG_MEM_WRITE = 5;
 
+  /* verilator lint_on UNUSEDPARAM */
+
   // address decode result
   typedef struct packed {
     logic        staging;
@@ -52,6 +56,8 @@ package mgw_pkg;
   } addr_decode_t;
 
   // apertures: enable in bit 8, upper axi address byte in bits 7:0, aperture n at [9*n +: 9], n = 1..7
+  // bits 4:0 of a request address are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic addr_decode_t decode_addr(input logic [39:0] address, input logic [71:0] apertures);
     addr_decode_t result;
     logic [3:0] aperture;
@@ -73,5 +79,6 @@ package mgw_pkg;
     end
     return result;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage

@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it.
+A second review of the plan added the cases S1 to S5. Each row gives the
+failing case, its severity, the fix now in the specification or the reason for
+none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - A mover that held a four-granule record from AR issue to W drain, about
+       124 ``mem_clk`` cycles at 100 cycles of memory latency, moved at most
+       64/124 = 0.52 granule per cycle with sixteen records.
+     - high
+     - Mover reads run ahead on ARID 63 and return in order. A mover beat waits
+       at the buffer head only for a record, which lives about 16 ns. One
+       record is the mover's own, and it borrows others only while no mesh
+       write request waits.
+     - ``workload`` figure ``copy_granules_per_cycle``, slot model
+   * - R2
+     - A mover copy to a node reserved outbound credits. A 16-beat read needed
+       16 of the 8 credits and never issued, and with 8-beat bursts the mover
+       held every credit while a mesh read beat ahead of it found none.
+     - high
+     - Nothing is reserved for node destinations. The node reserves room, and
+       node-bound beats wait at the head for a credit like read responses.
+     - ``random`` seeds, message model
+   * - R3
+     - A flit waiting in the input FIFO never woke its region: a write request
+       behind two reads that waited for tags woke the write region only while
+       it was in the input register, so the hub hung once it reached the head.
+     - high
+     - Each region is enabled by a count of its waiting flits, and region read
+       by any outbound request until ``noc_out_valid`` falls.
+     - ``backpressure``, ``idle``, the credit-return bound assertion
+   * - R4
+     - After ``noc_rst_n`` alone, new reads reused ARIDs whose old beats were
+       still to come, and a stalled burst wrote a new source's data to an old
+       address.
+     - high
+     - The noc side stays in reset until the memory side has drained.
+     - ``noc_reset``, message model
+   * - R5
+     - Write data or a second descriptor part that matched nothing after a
+       reset blocked the input FIFO for ever, as did the data of a write to a
+       disabled aperture.
+     - high
+     - Orphans are dropped and counted. A disabled aperture opens a discard
+       record and acks BAD_ADDR.
+     - ``noc_reset``, ``errors``
+   * - R6
+     - A partial staging write rewrote the bytes outside its range, since the
+       RAM has no byte mask.
+     - high
+     - Staging reads, merges and writes back, granted as one pair.
+     - ``random``, ``transform``
+   * - R7
+     - Mover data to a node could not say where a granule belongs past 256
+       granules, and nothing carried the destination strides.
+     - medium
+     - An ``MV_RUN`` flit starts each contiguous destination run, split at 256
+       granules, and data is indexed within its run.
+     - ``random`` seeds with strided copies to a node
+   * - R8
+     - Gathering a scale group of two beats pushed the transform's latency to
+       about 17 cycles.
+     - medium
+     - At most three transform stages after the second beat, and latency is
+       counted from the first beat of a pair.
+     - ``latency`` figure ``transform_latency_cycles``
+   * - R9
+     - The register-file buffers did not fit as drawn, and the ``mem_clk``
+       side could not reach their pins.
+     - medium
+     - Each buffer is a 2x2 block about 60 um tall. M6 is the crossing layer
+       and its straps avoid the crossing bands.
+     - placement run with congestion map, floorplan check script
+   * - R10
+     - An ungated four-entry input FIFO left about 13% of the clock-pin load
+       running at idle, and four credits capped inbound traffic near 0.7 flit
+       per cycle.
+     - medium
+     - Six entries, each behind a gate enabled by its own write.
+     - idle power script, ``backpressure``
+   * - R11
+     - The locked cell ceiling of 100,000 is twice the plan's estimate, and no
+       limit binds insertion delay and skew.
+     - medium
+     - No change to the limits. The placed cell count is tracked in
+       ``runs/``, and the project's clock-tree script measures insertion
+       delay and skew per domain and region.
+     - clock-tree script, ``runs/``
+   * - S1
+     - Gates off during reset left synchronously reset regions uncleared at
+       power-up, so random tag and record state survived reset.
+     - high
+     - The domain's reset is in every gate enable, and the internal reset lasts
+       at least 8 edges.
+     - ``noc_reset`` and ``mem_reset`` from random start states
+   * - S2
+     - A ``noc_clk`` reset cleared a write pointer that reached ``mem_clk``
+       before the reset state, so the memory side replayed an old burst
+       command.
+     - high
+     - Crossing pointers are held on reset and cleared only after the other
+       side has acknowledged that it stopped.
+     - crossing unit test, ``noc_reset``
+   * - S3
+     - A mode 5 copy needed a second write record for its scale bytes while
+       fifteen sources held the others, and the gateway deadlocked.
+     - high
+     - Scale bytes are gathered in the transform, and data and scales go
+       through the mover's one record alternately.
+     - ``backpressure`` with a mode 5 copy, message model
+   * - S4
+     - The initial outbound credits were unspecified, so either a gateway in
+       reset missed them or a preset counter doubled them.
+     - medium
+     - The outbound counter resets to eight and the router sends no initial
+       credits.
+     - ``noc_reset``, ``backpressure``
+   * - S5
+     - Queued descriptors that depend on each other could copy stale data.
+     - medium
+     - A descriptor's first read waits for the previous descriptor's last
+       write, and each ``MV_DONE`` follows its own last write.
+     - ``random`` seeds with dependent descriptors

@@ -1,0 +1,321 @@
+Versailles-MGW specification
+============================
+
+Versailles-MGW (top module ``mgw``) is the memory gateway and descriptor mover
+of one mesh. It takes memory requests and copy descriptors from the mesh as
+flits on one 288-bit NoC port pair, serves them through one AXI4 master with
+256-bit data, and holds an 8 KB staging store. It is hardened as one flat
+partition in ASAP7 and closed at 1.125 GHz on ``noc_clk`` at SS, 0.63 V, 100 C
+with 5% OCV, with hold also closed at FF. Its conventions follow "The system
+node" (sections "What it owns" and "The problem the memory half solves"). The
+behaviour at the ports and registers is given in :doc:`interface`.
+
+Data flow
+---------
+
+Inbound flits enter a register at the west edge and a six-entry input FIFO, and
+are steered by type to the read intake, the write records or the mover.
+
+* A read request is decoded, split at 4 KB boundaries and into bursts of up to
+  16 beats, and given one tag per burst. The AR crosses to ``mem_clk`` in a flop
+  FIFO. R beats are written into the return buffer, which crosses back to
+  ``noc_clk`` in four 64x64 two-clock register files, and each beat leaves as a
+  self-describing flit.
+* A write request opens a record for its source. Its data flits are written
+  into the write buffer at entry ``4 * record + granule``. When the record is
+  complete a burst command crosses to ``mem_clk``, the W beats are read out of
+  the buffer, and the record is freed. The ack follows the B response.
+* The mover queues eight descriptors and walks each in four dimensions. Its
+  reads run ahead on ARID 63 and return in order through the same return
+  buffer. Its writes use its own record, and free records while no mesh write
+  waits. Mode 5 passes the read data through the transform (BF16 to FP8 E4M3,
+  one power-of-two scale per 32 elements).
+* Staging serves reads, writes and mover reads from two 256x128 single-port
+  macros. A partial write is a read, merge and write granted as one pair.
+* The outbound side arbitrates four requesters (read return, staging, write
+  acks, mover) round-robin by flit into the output register.
+
+Read data runs east to west along the south half of the die, and write data
+west to east along the north half.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Clock and region
+   * - hub
+     - ``mgw_hub``
+     - ``noc_clk``: input register and credit counters ungated, FIFO entries each behind a gate enabled by its own write, outbound arbiter in region read
+   * - wake
+     - ``mgw_wake``
+     - ``noc_clk`` and ``mem_clk``, ungated
+   * - read intake, tags, return
+     - ``mgw_rd_intake``, ``mgw_rd_tags``, ``mgw_rd_return``
+     - ``noc_clk``, region read
+   * - read AXI
+     - ``mgw_rd_axi``
+     - ``mem_clk``, region mem read
+   * - write records
+     - ``mgw_wr_slots``
+     - ``noc_clk``, region write
+   * - write AXI
+     - ``mgw_wr_axi``
+     - ``mem_clk``, region mem write
+   * - mover and transform
+     - ``mgw_mover``, ``mgw_walker``, ``mgw_xform``
+     - ``noc_clk``, region mover
+   * - staging
+     - ``mgw_stage``
+     - ``noc_clk``, region staging
+   * - control
+     - ``mgw_apb``, ``mgw_cfg_cdc``
+     - ``apb_clk``, with shadow copies on ungated ``noc_clk``
+   * - infrastructure
+     - ``mgw_sync``, ``mgw_reset_sync``, ``mgw_reset_ctrl``, ``mgw_cdc_fifo``, ``mgw_cdc_ptr``, ``mgw_clock_gate``, ``mgw_clock_mux``, ``mgw_ram_2clk_64x64``, ``mgw_ram_256x128``
+     -
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Write, read clock
+     - Organization
+   * - read return buffer
+     - ``fakeregfile_64x64``
+     - 4
+     - ``mem_clk``, ``noc_clk``
+     - 64 granules, a FIFO in R-beat order
+   * - write buffer
+     - ``fakeregfile_64x64``
+     - 4
+     - ``noc_clk``, ``mem_clk``
+     - record ``r``, granule ``g`` at entry ``4r + g``
+   * - staging
+     - ``fakeram_256x128``
+     - 2
+     - ``noc_clk``
+     - 256 granules, both macros at one address
+
+The kit's Verilog model of the register file has the wrong ports, so the
+project's own model (``tb/models/fakeregfile_64x64.sv``) stands in simulation
+and sign-off. Both macros have typical timing views only. Their paths carry a
+10% derate, and every figure that rests on them is an estimate. Each macro
+output is registered before any logic.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Relation
+   * - ``noc_clk``
+     - 0.888 ns
+     - mesh PLL
+     - main
+   * - ``mem_clk``
+     - 1.000 ns
+     - memory subsystem
+     - asynchronous
+   * - ``apb_clk``
+     - 5.000 ns
+     - control fabric
+     - asynchronous
+   * - ``scan_clk``
+     - 10.000 ns
+     - test port
+     - shift only
+
+Each functional clock enters on the south edge and passes a root mux that
+selects ``scan_clk`` while ``scan_mode`` is 1. Setup uncertainty is 3% of each
+period and hold uncertainty 8 ps. The modes are ``func`` (``scan_mode`` = 0,
+``scan_en`` = 0) and ``shift`` (both 1, every gate forced on by ``scan_en``).
+In ``shift`` only ``scan_clk`` exists.
+
+Regional gates
+~~~~~~~~~~~~~~
+
+Six gates sit at the first level of the trunks, near the roots at the middle of
+the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Registers
+   * - read
+     - ``noc_clk``
+     - read intake, tags, read return, hub outbound
+   * - write
+     - ``noc_clk``
+     - write records
+   * - mover
+     - ``noc_clk``
+     - mover, walker, transform
+   * - staging
+     - ``noc_clk``
+     - staging
+   * - mem read
+     - ``mem_clk``
+     - AR issue, R capture, return buffer write
+   * - mem write
+     - ``mem_clk``
+     - write buffer read, AW, W, B
+
+Only the hub input register, the credit counters, the wake logic, the
+synchronizers that wake a region and the control registers are ungated. A gate
+is enabled for the next edge by any of these terms:
+
+* the flit in the hub input register, decoded by type;
+* a count of the region's flits waiting in the input FIFO;
+* pending work seen by an ungated synchronizer (a crossing FIFO not empty);
+* a valid on any channel into the region;
+* any unit's outbound request, for region read, which also stays on until
+  ``noc_out_valid`` falls;
+* the region's own busy flag;
+* its ``GATE_FORCE`` bit;
+* the domain's reset, so that every gated register is cleared.
+
+A stopped region holds its outputs, so ungated logic may read them.
+
+Resets
+~~~~~~
+
+Each reset pin passes a two-stage synchronizer with no asynchronous clear, so
+every register is scannable. The internal reset of a domain lasts at least 8
+edges with every gate on. The crossing protocol between ``noc_clk`` and
+``mem_clk`` is described in :doc:`crossings`.
+
+Main sizes and margins
+----------------------
+
+Outline
+~~~~~~~
+
+The ten macros take 4,682 um2 (eight register files of 8.36 x 28.0 um and two
+RAMs of 16.72 x 84.0 um). With the planned 7,600 um2 of standard cells after
+scan swap, 54% starting utilization gives a core of 22,700 um2, which at a
+height to width of 3:2 is about 123 um wide and 185 um tall. The first
+synthesis fixes the real figure, recorded in ``runs/``.
+
+Read latency
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``noc_clk`` cycles
+   * - R register to return buffer write and Gray write pointer (two ``mem_clk`` edges)
+     - 2.3
+   * - write pointer through two synchronizer stages
+     - 2 to 3
+   * - buffer read and macro output register
+     - 2
+   * - tag lookup and flit formation
+     - 1
+   * - outbound arbiter and output register
+     - 2
+   * - total
+     - 9.3 to 10.3
+
+This leaves about two cycles of the bound of 12 for one wire stage across the
+block. Through the transform, the first beat of a pair waits one ``mem_clk``
+cycle for the second, and the transform has at most three stages, which gives
+about 14.4 of the 16 allowed.
+
+Read throughput
+~~~~~~~~~~~~~~~
+
+A read stream needs one beat per ``mem_clk`` cycle in flight for the whole
+memory latency. Thirty-two tags of 16 beats cover 512 cycles, against 100 in
+the workload. Sixteen tags would still cover 256. The return buffer is read at
+1.125 GHz, faster than it is written, and the R channel is stopped only when
+the buffer is full.
+
+Credit loops
+~~~~~~~~~~~~
+
+The inbound loop is six cycles at one flit per cycle: the router's send, the
+hub input register, the FIFO write, the removal, the credit register, and the
+router's count. Six credits, one per FIFO entry, cover it. Eight outbound
+credits cover the router's loop with two to spare.
+
+Write record lifetime
+~~~~~~~~~~~~~~~~~~~~~
+
+A record lives from its first granule to its release after the W beats: four
+granules at one per cycle, the burst command through a two-stage synchronizer,
+AW and four W beats read from the buffer, and the free back through a
+synchronizer, about 16 ns. Carrying one granule per cycle takes four records in
+flight, and five with margin. Fifteen mesh sources and the mover's own record
+make the sixteen.
+
+Wake path
+~~~~~~~~~
+
+The wake decode of the hub input register must reach a regional gate for the
+next edge. The gate sits near the root, so its clock arrives about 300 ps
+earlier than the hub register's. Of the 888 ps period, 27 ps of uncertainty,
+about 300 ps of that latency difference and the gate's enable setup leave
+about 540 ps for the register's clock-to-output, the decode, the OR with the
+other terms and the wire from the west edge to the middle of the south edge.
+This path is placed first.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+M1 rails, straps on M5 and M6 over the macros, and M7 straps that are the
+block's supply pins. The top's M8 straps are assumed every 20 um per rail
+pair, and the drop is fed at their crossings with the M7 straps. The block's
+own static drop is at most 3% of 0.63 V (18.9 mV) per rail. The drop in the
+top's M8 and M9 is the chip's budget. Macro power is taken as 4 mW per
+256x128 and 1.5 mW per 64x64.
+
+Floorplan
+---------
+
+::
+
+    north (no pins)
+    +------------------------------------------------------+
+    | hub    |  write records   | staging | write buffer   |
+    | input  |                  | pair at | 2x2  | mem     |  east: AW W B
+    | and    |                  | north   |      | write   |
+    | FIFO   |  mover, walker, transform  |      |         |
+    |--------|                            |                |
+    | hub    |  read return, tags  | return buffer | mem   |  east: AR R
+    | out    |                     | 2x2           | read  |
+    +------------------------------------------------------+
+    south: APB (west part), clocks, resets and gates (middle), scan (east part)
+
+Each register-file buffer is a 2x2 block about 60 um tall with its pins facing
+west toward the ``noc_clk`` side, and a channel between its two columns. Their
+pins are on M4 and the macros block M1 to M4, so the ``mem_clk`` side reaches
+them across the macros on M6, and M6 straps stay out of those bands. The
+staging pair is flush with the north edge. NoC inbound pins sit at the middle
+of the west edge with the outbound pins below them. Each macro input needs
+about 50 ps of hold at every corner, so room is left beside the pin faces for
+hold buffers. Signals use M1 to M7, and M8 and M9 are left to the top.
+
+Scan
+----
+
+Full scan with muxed scan flops, stitched by location after the first global
+placement into sixteen chains, each within one clock domain, with lengths
+balanced within 10% in a domain. No chain ends on a synchronizer's first stage.
+The scan ports stand in the RTL with ``scan_out`` tied low and are connected
+by the flow.
