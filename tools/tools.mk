@@ -1,0 +1,27 @@
+# synthesis, place and route, simulation and equivalence
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+LEC := eqcheck
+
+SYNTH_THREADS := 8
+PNR_THREADS := 8
+
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_FILES := $(SYNTH_SCRIPT)
+LEC_FILES := tools/lec.sh tools/lec.yaml
+
+# $(call synthesize,log)
+synthesize = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
+
+# $(call pnr,script,log)
+pnr = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null
+
+# $(call lec,netlist,folder)
+lec = tools/lec.sh $(1) $(2)
+
+# $(call simulate,top,arguments,log): four-state run
+simulate = $(SIM) sim --threads 1 --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&1
+
+# $(call simulate_random_start,top,arguments,log,seed,module): the module starts from random two-state values
+simulate_random_start = $(SIM) sim --threads 1 --timescale 1ns/1ps --top $(1) --two-state=random:$(4) --two-state-module $(5) $(2) > $(3) 2>&1
