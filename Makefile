@@ -1,0 +1,138 @@
+include tools/tools.mk
+-include model/model.mk
+-include tb/tb.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export BUILD := build/mgw
+export PNR_THREADS
+export FLOW_HOOK ?=
+
+PYTHON ?= python3
+DESIGN_JSON ?= design.json
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+FUNC_SDC := constraints/mgw_func.sdc
+SHIFT_SDC := constraints/mgw_shift.sdc
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
+
+.PHONY: all synth floorplan place cts route final views signoff model test ci lec-place \
+        check-floorplan check-floorplan-bad clean FORCE
+.DELETE_ON_ERROR:
+
+all: final
+
+# A stage runs again only when the content of one of its inputs changes: each
+# stage depends on a file of checksums that is rewritten only when they differ.
+define inputs
+$(BUILD)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# synthesis
+$(eval $(call inputs,synth,$(DESIGN_JSON) $(RTL) $(FUNC_SDC) $(SYNTH_FILES) tools/tools.mk))
+$(BUILD)/1_synth.v: $(BUILD)/synth.sum
+	@mkdir -p $(BUILD)/synth
+	@printf '%s\n' $(RTL) > $(BUILD)/synth/rtl.f
+	@echo "synthesis"
+	@start=$$(date +%s); \
+	SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL_LIST=$(BUILD)/synth/rtl.f \
+	SYNTH_TOP=mgw SYNTH_SDC=$(FUNC_SDC) $(call synthesize,$(BUILD)/logs/1_synth.log); \
+	echo "synthesis took $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/1_synth.time
+	cp $(BUILD)/synth/mgw.v $@
+synth: $(BUILD)/1_synth.v
+
+# floorplan, macros, pins, taps, power grid and scan flops
+$(eval $(call inputs,floorplan,$(BUILD)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl))
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sum
+	@echo "floorplan"
+	$(call pnr,flow/floorplan.tcl,$(BUILD)/logs/2_floorplan.log)
+floorplan: $(BUILD)/2_floorplan.odb
+
+# global placement, scan stitch, detailed placement
+$(eval $(call inputs,place,$(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl))
+$(BUILD)/3_place.odb: $(BUILD)/place.sum
+	@echo "placement"
+	@start=$$(date +%s); \
+	$(call pnr,flow/place.tcl,$(BUILD)/logs/3_place.log); \
+	echo "placement took $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/3_place.time
+$(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb
+place: $(BUILD)/3_place.odb
+
+# clock tree
+$(eval $(call inputs,cts,$(BUILD)/3_place.odb $(FLOW_COMMON) flow/cts.tcl))
+$(BUILD)/4_cts.odb: $(BUILD)/cts.sum
+	@echo "clock tree"
+	$(call pnr,flow/cts.tcl,$(BUILD)/logs/4_cts.log)
+cts: $(BUILD)/4_cts.odb
+
+# routing
+$(eval $(call inputs,route,$(BUILD)/4_cts.odb $(FLOW_COMMON) flow/route.tcl))
+$(BUILD)/5_route.odb: $(BUILD)/route.sum
+	@echo "routing"
+	$(call pnr,flow/route.tcl,$(BUILD)/logs/5_route.log)
+route: $(BUILD)/5_route.odb
+
+# fill, sign-off DEF and netlist, GDS merged in KLayout
+$(eval $(call inputs,final,$(BUILD)/5_route.odb $(FLOW_COMMON) flow/final.tcl flow/merge_gds.py))
+$(BUILD)/6_final.odb: $(BUILD)/final.sum
+	@echo "final"
+	$(call pnr,flow/final.tcl,$(BUILD)/logs/6_final.log)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py \
+	  -rd def_path=$(BUILD)/6_final.def -rd out=$(BUILD)/6_final.gds -rd platform=$(PLATFORM_DIR) \
+	  > $(BUILD)/logs/6_merge.log 2>&1
+$(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+final: $(BUILD)/6_final.odb
+
+# hand-off views, one session per corner
+$(eval $(call inputs,views,$(BUILD)/6_final.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/views.tcl))
+$(BUILD)/views/mgw.lef: $(BUILD)/views.sum
+	@mkdir -p $(BUILD)/views
+	for corner in ss ff tt; do \
+	  VIEW_CORNER=$$corner $(call pnr,flow/views.tcl,$(BUILD)/logs/7_views_$$corner.log) || exit 1; \
+	done
+views: $(BUILD)/views/mgw.lef
+
+# equivalence of the placed netlist with the RTL
+lec-place: $(BUILD)/3_place.odb
+	$(call pnr,flow/lec_netlist.tcl,$(BUILD)/logs/3_lec_netlist.log)
+	$(call lec,$(BUILD)/3_place_lec.v,$(BUILD)/lec)
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/3_place.def
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/check_floorplan.log; exit 1; }
+	@tail -3 $(BUILD)/logs/check_floorplan.log
+
+# the same check must fail on a design that breaks the targets
+check-floorplan-bad: $(BUILD)/3_place.def
+	@if CHECK_CASE=tests/cases/floorplan_bad.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(BUILD)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a design that breaks its targets"; exit 1; fi
+	@for rule in aspect macro-orientation pin-side chain-length routing-layer; do \
+	  grep -q "FAIL $$rule" $(BUILD)/logs/check_floorplan_bad.log || { echo "bad case not caught: $$rule"; exit 1; }; \
+	done
+	@echo "check_floorplan caught every fault of tests/cases/floorplan_bad.tcl"
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) final views
+	$(MAKE) lec-place check-floorplan
+	signoff run signoff/mgw.toml
+
+model:
+
+test:
+
+ci:
+	signoff run signoff/mgw.toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) lec-place
+	signoff run signoff/mgw.toml --early $(BUILD)/3_place.def
+	$(MAKE) check-floorplan check-floorplan-bad
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
