@@ -307,6 +307,7 @@ module tb_write;
   // write acks
   logic [2:0] ack_expected [logic [19:0]];
   logic [2:0] ack_seen [logic [19:0]];
+  logic [19:0] ack_order [$];
   int ack_count = 0;
 
   always @(negedge noc_clk) begin
@@ -324,6 +325,7 @@ module tb_write;
           fail($sformatf("ack node %h id %h status %0d, expected %0d", key[19:12], key[11:0], wr_out_flit[2:0], ack_expected[key]));
         end
         ack_seen[key] = wr_out_flit[2:0];
+        ack_order.push_back(key);
         ack_expected.delete(key);
       end
     end
@@ -371,10 +373,13 @@ module tb_write;
   logic [255:0] memory [logic [34:0]];
   logic [255:0] memory_expected [logic [34:0]];
   aw_t aw_queue [$];
+  aw_t aw_log [$];
   w_t w_queue [$];
   b_t b_queue [$];
   longint mem_cycle = 0;
   int w_beats = 0;
+  int w_hold_after = 0;
+  bit w_stall = 1'b0;
   int bursts = 0;
   int mover_bursts = 0;
   logic b_taken;
@@ -392,6 +397,7 @@ module tb_write;
         aw.addr = axi_awaddr;
         aw.len = axi_awlen;
         aw_queue.push_back(aw);
+        aw_log.push_back(aw);
         if (axi_awsize != 3'd5 || axi_awburst != 2'b01 || axi_awaddr[4:0] != 5'd0 || axi_awlen > 8'd3) begin
           fail("bad aw attributes");
         end
@@ -403,6 +409,10 @@ module tb_write;
         w.last = axi_wlast;
         w_queue.push_back(w);
         w_beats++;
+        if (w_hold_after > 0) begin
+          w_hold_after--;
+          w_stall = w_hold_after == 0;
+        end
       end
       if (axi_bvalid && axi_bready) begin
         void'(b_queue.pop_front());
@@ -448,7 +458,7 @@ module tb_write;
       axi_bvalid = 1'b0;
     end else begin
       axi_awready = $urandom_range(99) < aw_rate;
-      axi_wready = $urandom_range(99) < w_rate;
+      axi_wready = !w_stall && $urandom_range(99) < w_rate;
       if (b_taken) begin
         axi_bvalid = 1'b0;
       end
@@ -472,7 +482,7 @@ module tb_write;
   end
 
   always @(negedge noc_clk) begin
-    if (noc_rst && (wr_in_ready || mv_wr_ready || noc_reset_seen && (wr_out_valid || st_wr_valid || wr_mv_done))) begin
+    if (noc_rst && noc_reset_seen && (wr_in_ready || mv_wr_ready || wr_out_valid || st_wr_valid || wr_mv_done)) begin
       fail("noc ports active during noc reset");
     end
     noc_reset_seen = noc_rst;
@@ -481,13 +491,27 @@ module tb_write;
   // the mover opens a pool record only while no mesh write request waits
   int borrows = 0;
 
+  // a request on the port counts from its second cycle there, since wr_in_ready
+  // is a register and the unit sees the flit only from the edge that takes it
+  bit port_request_seen = 1'b0;
+  int borrow_checks = 0;
+
   always @(negedge noc_clk) begin
+    bit request_waits;
+    request_waits = (dut.u_slots.hub_valid && dut.u_slots.hub_request)
+                    || (dut.u_slots.front_valid && dut.u_slots.front_request)
+                    || (dut.u_slots.skid_valid && dut.u_slots.skid_request)
+                    || port_request_seen;
+    if (started && request_waits) begin
+      borrow_checks++;
+    end
     if (started && dut.u_slots.mover_grant && dut.u_slots.mover_new && dut.u_slots.mover_record != 4'd15) begin
       borrows++;
-      if (dut.u_slots.hub_valid && dut.u_slots.hub_request) begin
+      if (request_waits) begin
         fail("mover borrowed a record while a write request waited");
       end
     end
+    port_request_seen = wr_in_valid && !wr_in_ready && wr_in_flit[TYPE_HI:TYPE_LO] == T_WR_REQ;
   end
 
   // traffic builders
@@ -1004,6 +1028,235 @@ module tb_write;
     check_memory("after noc reset");
   endtask
 
+  // data flits of a write in ascending (or descending) granule order
+  function automatic void order_data(ref logic [287:0] flits [$], input bit descending);
+    logic [287:0] data [$];
+    for (int k = 1; k < flits.size(); k++) begin
+      data.push_back(flits[k]);
+    end
+    data.sort() with (item[1:0] ^ {2{descending}});
+    for (int k = 1; k < flits.size(); k++) begin
+      flits[k] = data[k - 1];
+    end
+  endfunction
+
+  function automatic logic [19:0] ack_at(input int position);
+    return ack_order[ack_order.size() - position];
+  endfunction
+
+  task automatic wait_taken();
+    while (in_queue.size() > 0 || wr_in_valid) begin
+      @(posedge noc_clk);
+    end
+  endtask
+
+  // write data in the cycle after its request (model_data_after_request)
+  task automatic case_data_after_request();
+    logic [287:0] first [$];
+    logic [287:0] second [$];
+    logic [19:0] key1;
+    logic [19:0] key2;
+    int drops_before;
+    int aw_before;
+    drops_before = drop_count;
+    aw_before = aw_log.size();
+    mesh_write(8'h70, {1'b0, 7'h60, 25'd0, 2'd0, 5'd0}, 2, 0, 31, ST_OK, 1'b0, first, key1);
+    mesh_write(8'h70, {1'b0, 7'h60, 25'd1, 2'd0, 5'd0}, 1, 0, 31, ST_OK, 1'b0, second, key2);
+    order_data(first, 1'b0);
+    foreach (first[k]) in_queue.push_back(first[k]);
+    foreach (second[k]) in_queue.push_back(second[k]);
+    wait_quiet(5000, "data after request");
+    if (drop_count != drops_before) begin
+      fail("data after request: a data flit was dropped");
+    end
+    if (aw_log.size() != aw_before + 2 || aw_log[aw_before].len != 8'd1 || aw_log[aw_before].addr[39:5] != {1'b0, 7'h60, 25'd0, 2'd0}
+        || aw_log[aw_before + 1].len != 8'd0 || aw_log[aw_before + 1].addr[39:5] != {1'b0, 7'h60, 25'd1, 2'd0}) begin
+      fail("data after request: bursts not two beats then one, in request order");
+    end
+    if (ack_at(2) != key1 || ack_at(1) != key2) begin
+      fail("data after request: acks out of order");
+    end
+    check_memory("data after request");
+  endtask
+
+  // last two granules on consecutive cycles (model_last_granules_back_to_back)
+  task automatic case_last_granules_back_to_back();
+    logic [287:0] flits [$];
+    logic [19:0] key;
+    int aw_before;
+    aw_before = aw_log.size();
+    mesh_write(8'h71, {1'b0, 7'h61, 25'd0, 2'd0, 5'd0}, 2, 0, 31, ST_OK, 1'b0, flits, key);
+    order_data(flits, 1'b1);
+    in_queue.push_back(flits[0]);
+    wait_taken();
+    repeat (4) @(posedge noc_clk);
+    if (aw_log.size() != aw_before) begin
+      fail("back to back: burst before the data");
+    end
+    in_queue.push_back(flits[1]);
+    in_queue.push_back(flits[2]);
+    wait_quiet(5000, "back to back");
+    if (aw_log.size() != aw_before + 1 || aw_log[aw_before].len != 8'd1) begin
+      fail("back to back: expected exactly one burst of two beats");
+    end
+    if (ack_seen[key] != ST_OK) begin
+      fail("back to back: ack");
+    end
+    check_memory("back to back");
+  endtask
+
+  // acks of one source across kinds: memory, bad address, staging, memory
+  task automatic case_ack_order_kinds();
+    logic [287:0] flits [$];
+    logic [19:0] keys [4];
+    latency = 200;
+    mesh_write(8'h72, {1'b0, 7'h62, 25'd0, 2'd0, 5'd0}, 1, 0, 31, ST_OK, 1'b0, flits, keys[0]);
+    foreach (flits[k]) in_queue.push_back(flits[k]);
+    mesh_write(8'h72, {1'b1, 3'd0, 4'd2, 25'd0, 2'd0, 5'd0}, 2, 0, 31, ST_BAD_ADDR, 1'b0, flits, keys[1]);
+    foreach (flits[k]) in_queue.push_back(flits[k]);
+    mesh_write(8'h72, {1'b1, 3'd0, 4'd0, 19'd0, 6'd60, 2'd0, 5'd0}, 2, 3, 30, ST_OK, 1'b0, flits, keys[2]);
+    foreach (flits[k]) in_queue.push_back(flits[k]);
+    mesh_write(8'h72, {1'b0, 7'h62, 25'd1, 2'd0, 5'd0}, 1, 0, 31, ST_OK, 1'b0, flits, keys[3]);
+    foreach (flits[k]) in_queue.push_back(flits[k]);
+    wait_quiet(5000, "ack order across kinds");
+    for (int k = 0; k < 4; k++) begin
+      if (ack_at(4 - k) != keys[k]) begin
+        fail($sformatf("ack order across kinds: ack %0d out of place", k));
+      end
+    end
+    latency = 20;
+    check_memory("ack order across kinds");
+  endtask
+
+  // abort acks after a mem reset leave in arrival order (model_abort_ack_order),
+  // and a write still open at the reset is aborted when its data arrives later
+  task automatic case_abort_ack_order();
+    logic [287:0] flits [$];
+    logic [287:0] open_write [$];
+    logic [19:0] keys [3];
+    int bursts_before;
+    latency = 100000;
+    bursts_before = bursts;
+    mesh_write(8'h73, {1'b0, 7'h63, 25'd0, 2'd0, 5'd0}, 1, 0, 31, ST_ABORT, 1'b0, flits, keys[0]);
+    foreach (flits[k]) in_queue.push_back(flits[k]);
+    mesh_write(8'h73, {1'b0, 7'h63, 25'd1, 2'd0, 5'd0}, 1, 0, 31, ST_ABORT, 1'b0, flits, keys[1]);
+    foreach (flits[k]) in_queue.push_back(flits[k]);
+    wait (bursts == bursts_before + 2);
+    mesh_write(8'h73, {1'b0, 7'h63, 25'd2, 2'd0, 5'd0}, 2, 0, 31, ST_ABORT, 1'b0, open_write, keys[2]);
+    order_data(open_write, 1'b0);
+    in_queue.push_back(open_write[0]);
+    in_queue.push_back(open_write[1]);
+    wait_taken();
+    repeat (10) @(posedge noc_clk);
+    mem_rst_n = 1'b0;
+    repeat (20) @(posedge mem_clk);
+    mem_rst_n = 1'b1;
+    wait (noc_link && mem_link);
+    latency = 20;
+    repeat (10) @(posedge noc_clk);
+    in_queue.push_back(open_write[2]);
+    wait_quiet(5000, "abort ack order");
+    for (int k = 0; k < 3; k++) begin
+      if (ack_at(3 - k) != keys[k]) begin
+        fail($sformatf("abort ack order: ack of write %0d out of place", k + 1));
+      end
+    end
+  endtask
+
+  // records reused after a noc reset (model_slot_reuse_after_noc_reset)
+  task automatic case_slot_reuse_after_noc_reset();
+    logic [287:0] flits [$];
+    logic [19:0] key;
+    int beats_before;
+    int acks_at_reset;
+    memory_expected.delete();
+    beats_before = w_beats;
+    w_hold_after = 1;
+    mesh_write(8'h74, {1'b0, 7'h64, 25'd0, 2'd0, 5'd0}, 2, 0, 31, ST_OK, 1'b0, flits, key);
+    foreach (flits[k]) in_queue.push_back(flits[k]);
+    wait (w_beats == beats_before + 1 && w_stall);
+    repeat (5) @(posedge noc_clk);
+    noc_rst_n = 1'b0;
+    wait (noc_rst);
+    ack_expected.delete();
+    acks_at_reset = ack_count;
+    repeat (20) @(posedge noc_clk);
+    noc_rst_n = 1'b1;
+    fork
+      begin
+        repeat (100) @(posedge mem_clk);
+        w_stall = 1'b0;
+      end
+    join_none
+    wait (!noc_rst);
+    if (w_stall) begin
+      fail("slot reuse: noc side left reset before the stalled burst finished");
+    end
+    mesh_write(8'h75, {1'b0, 7'h65, 25'd0, 2'd0, 5'd0}, 2, 0, 31, ST_OK, 1'b0, flits, key);
+    foreach (flits[k]) in_queue.push_back(flits[k]);
+    wait_quiet(5000, "slot reuse");
+    if (ack_count != acks_at_reset + 1 || ack_seen[key] != ST_OK) begin
+      fail("slot reuse: expected one ack, OK, for the write after the reset");
+    end
+    check_memory("slot reuse");
+  endtask
+
+  // borrowing under fifteen writers (model_borrow_waits_for_request)
+  task automatic case_borrow_waits_for_request();
+    logic [287:0] lists [16][$];
+    logic [19:0] key;
+    int records;
+    int borrows_before;
+    int checks_before;
+    latency = MEMORY_LATENCY;
+    done_count = 0;
+    done_bad = 0;
+    done_abort = 0;
+    borrows_before = borrows;
+    checks_before = borrow_checks;
+    for (int s = 0; s < 15; s++) begin
+      for (int w = 0; w < 8; w++) begin
+        logic [287:0] flits [$];
+        mesh_write(8'(s + 1), {1'b0, 7'h66, 8'(s), 17'(w), 2'd0, 5'd0}, 4, 0, 31, ST_OK, 1'b0, flits, key);
+        while (flits.size() > 0) begin
+          lists[s].push_back(flits.pop_front());
+        end
+      end
+    end
+    send_interleaved(15, lists);
+    mover_copy({1'b0, 7'h67, 32'h0000_0000}, 256, 1'b0);
+    records = mover_records({1'b0, 7'h67, 32'h0000_0000}, 256);
+    wait_quiet(40000, "borrow");
+    $display("borrow: %0d borrowed mover records, %0d cycles with a request waiting",
+             borrows - borrows_before, borrow_checks - checks_before);
+    if (done_count != records || done_bad != 0 || done_abort != 0) begin
+      fail("borrow: mover completions");
+    end
+    if (borrows == borrows_before || borrow_checks == checks_before) begin
+      fail("borrow: the case did not exercise the check");
+    end
+    latency = 20;
+    check_memory("borrow");
+  endtask
+
+  task automatic phase_model_cases();
+    in_rate = 100;
+    mover_rate = 100;
+    stage_rate = 100;
+    aw_rate = 100;
+    w_rate = 100;
+    b_rate = 100;
+    ack_rate = 100;
+    latency = 20;
+    memory_expected.delete();
+    case_data_after_request();
+    case_last_granules_back_to_back();
+    case_ack_order_kinds();
+    case_abort_ack_order();
+    case_slot_reuse_after_noc_reset();
+    case_borrow_waits_for_request();
+  endtask
+
   initial begin
     power_up();
     phase_normal();
@@ -1011,6 +1264,7 @@ module tb_write;
     phase_stream();
     phase_mem_reset();
     phase_noc_reset();
+    phase_model_cases();
     // both regions stop once the unit is idle
     begin
       int write_before;
