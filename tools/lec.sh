@@ -1,14 +1,18 @@
 #!/bin/sh
-# tools/lec.sh NETLIST FOLDER: proves the netlist equal to the RTL of build/mgw/synth/rtl.f
+# tools/lec.sh NETLIST FOLDER: proves the netlist equal to the RTL that synthesis read
+# in $SYNTH_OUT, and exits with the checker's own status
 set -eu
 netlist=$1
 folder=$2
+synth=${SYNTH_OUT:?SYNTH_OUT must name the synthesis folder}
 root=$(pwd)
-build=$(dirname "$netlist")
 
+# The checker refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real folder with its inputs in in/.
 mkdir -p "$folder"
 work=$(realpath "$folder")
 rm -rf "$work/in"
+rm -f "$work/job.yaml" "$work/report.json" "$work/eqcheck.log" "$work/eqcheck.out"
 mkdir -p "$work/in"
 
 libraries=""
@@ -25,18 +29,25 @@ lib_flags=""
 for lib in $libraries $macros; do lib_flags="$lib_flags --lib $lib"; done
 gatesyn ref --top mgw $lib_flags --blackbox fakeregfile_64x64 --blackbox fakeram_256x128 \
   --remove-port scan_out -o "$work/in/ref.v" --findings "$work/in/findings.txt" \
-  $(cat "$build/synth/rtl.f") > "$work/ref.log" 2>&1
+  $(cat "$synth/rtl.f") > "$work/ref.log" 2>&1 || {
+  tail -20 "$work/ref.log"
+  echo "the reference could not be written"
+  exit 1
+}
 
+# netlist and the stages of the synthesis run that made it
 cp "$root/$netlist" "$work/in/net.v"
-cp -r "$root/$build/synth/stages" "$work/in/stages"
+cp -r "$root/$synth/stages" "$work/in/stages"
 list=$(for lib in $libraries $macros; do printf "'%s', " "$lib"; done)
 sed "s|@LIBERTY@|${list%, }|" "$root/tools/lec.yaml" > "$work/job.yaml"
 
 cd "$work"
 status=0
+start=$(date +%s)
 eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
-tail -5 eqcheck.out
+grep -h "Verdict:" eqcheck.out || tail -20 eqcheck.out
+echo "equivalence check took $(( $(date +%s) - start )) s, exit $status"
 if [ "$status" -ne 0 ]; then
-  echo "equivalence check failed with exit $status (0 is the only pass)"
-  exit 1
+  echo "equivalence check failed (exit 0 is the only pass)"
 fi
+exit "$status"
