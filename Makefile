@@ -15,7 +15,7 @@ FUNC_SDC := constraints/mgw_func.sdc
 SHIFT_SDC := constraints/mgw_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
 
-.PHONY: all synth floorplan place cts route final views signoff model test ci lec-place \
+.PHONY: all synth floorplan place cts route final views signoff model test ci lec-place lec-place-bad \
         check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
@@ -95,9 +95,21 @@ $(BUILD)/views/mgw.lef: $(BUILD)/views.sum
 views: $(BUILD)/views/mgw.lef
 
 # equivalence of the placed netlist with the RTL
+LEC_BUILD := build/lec
 lec-place: $(BUILD)/3_place.odb
-	$(call pnr,flow/lec_netlist.tcl,$(BUILD)/logs/3_lec_netlist.log)
-	$(call lec,$(BUILD)/3_place_lec.v,$(BUILD)/lec)
+	@mkdir -p $(LEC_BUILD)
+	LEC_NETLIST=$(LEC_BUILD)/place.v $(call pnr,flow/lec_netlist.tcl,$(LEC_BUILD)/place_netlist.log)
+	SYNTH_OUT=$(BUILD)/synth $(call lec,$(LEC_BUILD)/place.v,$(LEC_BUILD)/place)
+
+# the same check must find the gate that tests/cases/lec_bad_gate.tcl changes
+lec-place-bad: $(BUILD)/3_place.odb
+	@mkdir -p $(LEC_BUILD)
+	LEC_NETLIST=$(LEC_BUILD)/place_bad.v LEC_CASE=tests/cases/lec_bad_gate.tcl \
+	  $(call pnr,flow/lec_netlist.tcl,$(LEC_BUILD)/place_bad_netlist.log)
+	@grep lec_bad_gate: $(LEC_BUILD)/place_bad_netlist.log
+	@status=0; SYNTH_OUT=$(BUILD)/synth $(call lec,$(LEC_BUILD)/place_bad.v,$(LEC_BUILD)/place_bad) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 (not equivalent) on the changed gate, got $$status"; exit 1; fi; \
+	echo "the equivalence check caught the gate changed by tests/cases/lec_bad_gate.tcl"
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/3_place.def

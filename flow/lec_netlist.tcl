@@ -1,7 +1,6 @@
 # placed netlist for the equivalence check: the scan outputs, which the RTL ties
 # low, are taken off, and so are taps and end caps, which have no function
-set build $::env(BUILD)
-read_db $build/3_place.odb
+read_db $::env(BUILD)/3_place.odb
 set block [ord::get_db_block]
 
 foreach bterm [$block getBTerms] {
@@ -15,4 +14,10 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
-write_verilog $build/3_place_lec.v
+
+# a test case may change the design before it is written
+if {[info exists ::env(LEC_CASE)] && $::env(LEC_CASE) ne ""} {
+  source $::env(LEC_CASE)
+}
+
+write_verilog $::env(LEC_NETLIST)
