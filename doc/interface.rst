@@ -331,9 +331,12 @@ room for them, and the gateway waits only for its outbound credits.
 The queue holds eight descriptors, and the running descriptor has left it.
 Fullness is judged when part 0 arrives. A descriptor that arrives while the
 queue is full is refused with ``MV_DONE`` QUEUE_FULL to its completion node, and its
-part 1 is consumed without a count. A part 1 that does not directly follow its
-part 0 is dropped and counted in ``DROP_COUNT``, and a part 0 not directly
-followed by its part 1 is discarded without a completion or a count. A refusal
+part 1 is consumed without a count. One descriptor is assembled at a time. A part 1
+that does not directly follow its part 0 is dropped and counted in
+``DROP_COUNT``. A part 0 not directly followed by its part 1 from the same
+source, or replaced by a newer part 0, is discarded without a completion or a
+count. A part 1 from another source does not disturb a part 0 that waits for
+its own part 1. A refusal
 may be sent between an ``MV_RUN`` and its ``MV_DATA`` flits.
 
 Apertures of the source, destination and scale addresses are decoded once, when

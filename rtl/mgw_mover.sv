@@ -423,6 +423,6 @@ module mgw_mover
     .busy(sink_busy)
   );
 
-  assign mv_busy = (state != IDLE) || head_valid || refuse_valid || sink_busy || !source_idle || xform_busy;
+  assign mv_busy = (state != IDLE) || head_valid || refuse_valid || mv_drop || sink_busy || !source_idle || xform_busy;
 
 endmodule

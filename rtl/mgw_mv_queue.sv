@@ -74,8 +74,12 @@ module mgw_mv_queue
   assign take_first = take && !second;
   assign take_second = take && second;
   assign refuse = take_first && full;
-  assign match = open_valid && open_source == source && open_id == id;
-  assign refused_match = refused_valid && refused_source == source && refused_id == id;
+  logic open_same;
+  logic refused_same;
+  assign open_same = open_valid && open_source == source;
+  assign refused_same = refused_valid && refused_source == source;
+  assign match = open_same && open_id == id;
+  assign refused_match = refused_same && refused_id == id;
   assign commit = take_second && match;
 
   assign full = (count == 5'd8);
@@ -95,9 +99,17 @@ module mgw_mv_queue
       count <= 5'd0;
     end else begin
       drop <= take_second && !match && !refused_match;
-      if (take) begin
-        open_valid <= take_first && !full;
-        refused_valid <= refuse;
+      // a part 1 of another source leaves the waiting part 0 in place
+      if (take_first) begin
+        open_valid <= !full;
+        refused_valid <= full;
+      end else if (take_second) begin
+        if (open_same) begin
+          open_valid <= 1'b0;
+        end
+        if (refused_same) begin
+          refused_valid <= 1'b0;
+        end
       end
       if (refuse) begin
         refuse_valid <= 1'b1;

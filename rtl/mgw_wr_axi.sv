@@ -90,11 +90,20 @@ module mgw_wr_axi
     end
   end
 
+  // burst controls reset so that no control output is unknown before the first write
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_awid <= AWID_MESH;
+      axi_awlen <= 8'd0;
+    end else if (command_take) begin
+      axi_awid <= command.mover ? AWID_MOVER : AWID_MESH;
+      axi_awlen <= {6'd0, command.length};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (command_take) begin
-      axi_awid <= command.mover ? AWID_MOVER : AWID_MESH;
       axi_awaddr <= {command.address, 5'd0};
-      axi_awlen <= {6'd0, command.length};
     end
   end
 
@@ -214,10 +223,18 @@ module mgw_wr_axi
   end
 
   always_ff @(posedge clk) begin
-    if (capture) begin
-      axi_wdata <= read_data;
+    if (rst) begin
+      axi_wstrb <= 32'd0;
+      axi_wlast <= 1'b0;
+    end else if (capture) begin
       axi_wstrb <= beat_strobe;
       axi_wlast <= stage2_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      axi_wdata <= read_data;
     end
   end
 
