@@ -1,5 +1,5 @@
 module mgw #(
-  parameter int RD_TAGS = 32
+  parameter int RD_TAGS = 16
 ) (
   // clocks and resets
   input  logic         noc_clk,
