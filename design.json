@@ -33,7 +33,8 @@
     "rtl/mgw_wr_axi.sv",
     "rtl/mgw_wr_slots.sv",
     "rtl/mgw_wr_unit.sv",
-    "rtl/mgw_xform.sv"
+    "rtl/mgw_xform.sv",
+    "rtl/mgw_xform_e4m3.sv"
   ],
   "inc": [],
   "clocks": [

@@ -85,58 +85,6 @@ module mgw_xform (
     return (top < 8'd8) ? 8'd8 : top;
   endfunction
 
-  // one BF16 element to E4M3 against the clamped group maximum
-  function automatic logic [7:0] convert(input logic [15:0] element, input logic [7:0] top);
-    logic       sign;
-    logic [7:0] field;
-    logic [6:0] mantissa;
-    logic [7:0] distance;
-    logic       round;
-    logic [3:0] fraction;
-    logic [3:0] power;
-    logic [7:0] significand;
-    logic [3:0] tiny;
-    logic [6:0] code;
-    sign = element[15];
-    field = element[14:7];
-    mantissa = element[6:0];
-    distance = top - field;
-    significand = {1'b1, mantissa};
-
-    // normal result: round the mantissa to three bits, ties to even
-    round = mantissa[3] && (mantissa[4] || (|mantissa[2:0]));
-    fraction = {1'b0, mantissa[6:4]} + {3'b000, round};
-    power = ~distance[3:0];
-
-    // subnormal results one to four steps below the smallest normal
-    case (distance)
-      8'd15: tiny = {1'b0, significand[7:5]} + {3'b000, significand[4] && (significand[5] || (|significand[3:0]))};
-      8'd16: tiny = {2'b00, significand[7:6]} + {3'b000, significand[5] && (significand[6] || (|significand[4:0]))};
-      8'd17: tiny = {3'b000, significand[7]} + {3'b000, significand[6] && (significand[7] || (|significand[5:0]))};
-      8'd18: tiny = {3'b000, significand[7] && (|significand[6:0])};
-      default: tiny = 4'd0;
-    endcase
-
-    if (distance <= 8'd14) begin
-      if (fraction[3]) begin
-        code = {power + 4'd1, 3'b000};
-      end else begin
-        code = {power, fraction[2:0]};
-      end
-      if (distance == 8'd0 && (fraction[3] || fraction[2:0] == 3'b111)) begin
-        code = 7'h7E;
-      end
-    end else begin
-      code = {3'b000, tiny};
-    end
-
-    if (&field) begin
-      code = 7'h7F;
-    end else if (field == 8'd0) begin
-      code = 7'h00;
-    end
-    return {sign, code};
-  endfunction
 
   // exponent maxima of four groups of four elements, taken on each source before the select
   function automatic logic [31:0] parts(input logic [255:0] data);
@@ -259,11 +207,18 @@ module mgw_xform (
   // elements each, to avoid a fan-out of 32 subtracters on one flop
   logic [255:0] converted;
 
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      converted[8*k +: 8] = convert(first_data[16*k +: 16], clamped_copy[k / 8]);
-      converted[128+8*k +: 8] = convert(pair_data[16*k +: 16], clamped_copy[2 + k / 8]);
-    end
+  for (genvar k = 0; k < 16; k++) begin : element
+    mgw_xform_e4m3 first_element (
+      .element(first_data[16*k +: 16]),
+      .top(clamped_copy[k / 8]),
+      .code(converted[8*k +: 8])
+    );
+
+    mgw_xform_e4m3 second_element (
+      .element(pair_data[16*k +: 16]),
+      .top(clamped_copy[2 + k / 8]),
+      .code(converted[128+8*k +: 8])
+    );
   end
 
   assign out_valid = transform ? pair_valid : beat_valid;

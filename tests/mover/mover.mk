@@ -1,4 +1,4 @@
-MOVER_RTL := rtl/mgw_pkg.sv rtl/mgw_mv_skid.sv rtl/mgw_walker.sv rtl/mgw_xform.sv rtl/mgw_mv_queue.sv rtl/mgw_mv_source.sv rtl/mgw_mv_sink.sv rtl/mgw_mover.sv
+MOVER_RTL := rtl/mgw_pkg.sv rtl/mgw_mv_skid.sv rtl/mgw_walker.sv rtl/mgw_xform.sv rtl/mgw_xform_e4m3.sv rtl/mgw_mv_queue.sv rtl/mgw_mv_source.sv rtl/mgw_mv_sink.sv rtl/mgw_mover.sv
 MOVER_BUILD := build/mover
 
 .PHONY: mover-test mover-lint
