@@ -32,7 +32,7 @@ none, and the test or run that covers it.
      - high
      - Nothing is reserved for node destinations. The node reserves room, and
        node-bound beats wait at the head for a credit like read responses.
-     - ``random`` seeds, message model
+     - ``random`` seeds (copies to a node under mesh reads), message model
    * - R3
      - A flit waiting in the input FIFO never woke its region: a write request
        behind two reads that waited for tags woke the write region only while
@@ -40,14 +40,17 @@ none, and the test or run that covers it.
      - high
      - Each region is enabled by a count of its waiting flits, and region read
        by any outbound request until ``noc_out_valid`` falls.
-     - ``backpressure``, ``idle``, the credit-return bound assertion
+     - ``backpressure`` (tags exhausted with a write, a staging request and a
+       descriptor queued behind), ``idle`` followed by single requests, and the
+       credit-return bound checked in every run
    * - R4
      - After ``noc_rst_n`` alone, new reads reused ARIDs whose old beats were
        still to come, and a stalled burst wrote a new source's data to an old
        address.
      - high
      - The noc side stays in reset until the memory side has drained.
-     - ``noc_reset``, message model
+     - ``noc_reset`` with the stale-beat and stalled-burst cases of the
+       message model, message model
    * - R5
      - Write data or a second descriptor part that matched nothing after a
        reset blocked the input FIFO for ever, as did the data of a write to a
@@ -55,20 +58,20 @@ none, and the test or run that covers it.
      - high
      - Orphans are dropped and counted. A disabled aperture opens a discard
        record and acks BAD_ADDR.
-     - ``noc_reset``, ``errors``
+     - ``noc_reset`` (write data still in the mesh), ``errors``
    * - R6
      - A partial staging write rewrote the bytes outside its range, since the
        RAM has no byte mask.
      - high
      - Staging reads, merges and writes back, granted as one pair.
-     - ``random``, ``transform``
+     - ``random``, ``transform`` (partial and scale writes to staging)
    * - R7
      - Mover data to a node could not say where a granule belongs past 256
        granules, and nothing carried the destination strides.
      - medium
      - An ``MV_RUN`` flit starts each contiguous destination run, split at 256
        granules, and data is indexed within its run.
-     - ``random`` seeds with strided copies to a node
+     - ``random`` seeds with strided copies to a node over 256 granules
    * - R8
      - Gathering a scale group of two beats pushed the transform's latency to
        about 17 cycles.
@@ -82,14 +85,14 @@ none, and the test or run that covers it.
      - medium
      - Each buffer is a 2x2 block about 60 um tall. M6 is the crossing layer
        and its straps avoid the crossing bands.
-     - placement run with congestion map, floorplan check script
+     - floorplan check (``make check-floorplan``), placement picture
    * - R10
      - An ungated four-entry input FIFO left about 13% of the clock-pin load
        running at idle, and four credits capped inbound traffic near 0.7 flit
        per cycle.
      - medium
      - Six entries, each behind a gate enabled by its own write.
-     - idle power script, ``backpressure``
+     - idle power script, ``backpressure`` inbound rate
    * - R11
      - The locked cell ceiling of 100,000 is twice the plan's estimate, and no
        limit binds insertion delay and skew.
@@ -97,14 +100,14 @@ none, and the test or run that covers it.
      - No change to the limits. The placed cell count is tracked in
        ``runs/``, and the project's clock-tree script measures insertion
        delay and skew per domain and region.
-     - clock-tree script, ``runs/``
+     - clock-tree script, ``runs/001-first-synthesis.rst``
    * - S1
      - Gates off during reset left synchronously reset regions uncleared at
        power-up, so random tag and record state survived reset.
      - high
      - The domain's reset is in every gate enable, and the internal reset lasts
        at least 8 edges.
-     - ``noc_reset`` and ``mem_reset`` from random start states
+     - ``make test-random-start`` (the reset runs from random start states)
    * - S2
      - A ``noc_clk`` reset cleared a write pointer that reached ``mem_clk``
        before the reset state, so the memory side replayed an old burst
@@ -112,24 +115,26 @@ none, and the test or run that covers it.
      - high
      - Crossing pointers are held on reset and cleared only after the other
        side has acknowledged that it stopped.
-     - crossing unit test, ``noc_reset``
+     - crossing unit test (``tests/infra``), and the memory model's replay
+       check in ``noc_reset`` and ``mem_reset``
    * - S3
      - A mode 5 copy needed a second write record for its scale bytes while
        fifteen sources held the others, and the gateway deadlocked.
      - high
      - Scale bytes are gathered in the transform, and data and scales go
        through the mover's one record alternately.
-     - ``backpressure`` with a mode 5 copy, message model
+     - ``backpressure`` with a mode 5 copy and fifteen writers, message model
    * - S4
      - The initial outbound credits were unspecified, so either a gateway in
        reset missed them or a preset counter doubled them.
      - medium
      - The outbound counter resets to eight and the router sends no initial
        credits.
-     - ``noc_reset``, ``backpressure``
+     - the router model in every run, ``backpressure`` (exactly eight flits
+       leave with no credit returned)
    * - S5
      - Queued descriptors that depend on each other could copy stale data.
      - medium
      - A descriptor's first read waits for the previous descriptor's last
        write, and each ``MV_DONE`` follows its own last write.
-     - ``random`` seeds with dependent descriptors
+     - ``random`` seeds (a dependent pair each) and ``transform``
