@@ -239,8 +239,15 @@ module mgw_xform (
       scale_strb <= '0;
     end else if (transform && out_take) begin
       scale_count <= scale_count + 5'd1;
-      scale_data[8*scale_count +: 8] <= pair_err ? 8'd0 : scale;
-      scale_strb[scale_count] <= 1'b1;
+
+      // one decoded write per lane: some netlist writers turn a variable part-select into a
+      // select at a negative offset, which reads as zero above byte 0
+      for (int lane = 0; lane < 32; lane++) begin
+        if (scale_count == 5'(lane)) begin
+          scale_data[8*lane +: 8] <= pair_err ? 8'd0 : scale;
+          scale_strb[lane] <= 1'b1;
+        end
+      end
     end
   end
 
