@@ -138,7 +138,8 @@ model:
 test:
 
 ci:
-	signoff run signoff/mgw.toml --only lock,design,bench
+	signoff run signoff/mgw.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) xcheck test-random-start
 	$(MAKE) place
 	$(MAKE) lec-place
 	signoff run signoff/mgw.toml --early $(BUILD)/3_place.def
