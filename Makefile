@@ -15,6 +15,7 @@ FUNC_SDC := constraints/mgw_func.sdc
 SHIFT_SDC := constraints/mgw_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
 
+.PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow
 .PHONY: all synth floorplan place cts route final views signoff model test ci lec-place lec-place-bad \
         check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
@@ -137,9 +138,23 @@ model:
 
 test:
 
+# the checks of a landing, in five parallel lines; each sign-off run has its own folder
 ci:
-	signoff run signoff/mgw.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) -j5 ci-bench ci-coverage ci-mutants ci-sim ci-flow
+
+ci-bench:
+	signoff run signoff/mgw.toml --only lock,design,bench --out build/signoff/ci-bench
+
+ci-coverage:
+	signoff run signoff/mgw.toml --only coverage --out build/signoff/ci-coverage
+
+ci-mutants:
+	signoff run signoff/mgw.toml --only mutants --out build/signoff/ci-mutants
+
+ci-sim:
 	$(MAKE) xcheck test-random-start
+
+ci-flow:
 	$(MAKE) place
 	$(MAKE) lec-place
 	signoff run signoff/mgw.toml --early $(BUILD)/3_place.def

@@ -21,11 +21,24 @@ odb::dbBox_create $pin $layer $x $y [expr {$x + $width}] [expr {$y + $height}]
 
 # chain 2 is cut at its middle flop
 set net [[$block findBTerm "scan_in\[2\]"] getNet]
-for {set step 0} {$step < 100} {incr step} {
+# buffers and inverters on the way are passed through
+set step 0
+while {$step < 100} {
+  set flop ""
+  set buffer ""
   foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
     if {[[$iterm getMTerm] getName] eq "SI"} { set flop [$iterm getInst] }
+    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
   }
-  set net [[$flop findITerm QN] getNet]
+  if {$flop ne ""} {
+    set net [[$flop findITerm QN] getNet]
+    incr step
+  } elseif {$buffer ne ""} {
+    set net [[$buffer findITerm Y] getNet]
+  } else {
+    error "scan chain 2 cannot be followed from scan_in\[2\]"
+  }
 }
 set scan_out [$block findBTerm "scan_out\[2\]"]
 $scan_out disconnect
