@@ -385,8 +385,6 @@ package mgw_ref;
     logic [39:0] address;
     int length;
     bit scale;
-    bit transform;
-    int first_output;
     logic [255:0] data [$];
     logic [255:0] mask [$];
   endclass
@@ -400,7 +398,6 @@ package mgw_ref;
     logic [2:0] status;
     logic [2:0] alternate;
     node_run runs [$];
-    node_run scale_runs [$];
     longint written [$];
     longint read_keys [$];
     longint write_keys [$];
@@ -662,19 +659,14 @@ package mgw_ref;
       result.written.push_back(key_of(destination, offset));
     endfunction
 
-    function void open_run(descriptor_result result, logic [39:0] address, int length, bit scale,
-                           bit transform = 1'b0, int first_output = 0);
+    // data and scale runs in the one order in which they are sent
+    function void open_run(descriptor_result result, logic [39:0] address, int length, bit scale);
       node_run run;
       run = new();
       run.address = {address[39:5], 5'h0};
       run.length = length;
       run.scale = scale;
-      run.transform = transform;
-      run.first_output = first_output;
-      if (scale)
-        result.scale_runs.push_back(run);
-      else
-        result.runs.push_back(run);
+      result.runs.push_back(run);
     endfunction
 
     function void flush_scale(descriptor_result result, descriptor_t d, target_t scale_target, int group,
@@ -687,8 +679,8 @@ package mgw_ref;
       if (result.to_node) begin
         address = {d.scale[39:5], 5'h0} + 40'(index) * 32;
         open_run(result, address, 1, 1'b1);
-        result.scale_runs[$].data.push_back(scale_bytes & expand_strobe(byte_range(0, count - 1)));
-        result.scale_runs[$].mask.push_back('1);
+        result.runs[$].data.push_back(scale_bytes & expand_strobe(byte_range(0, count - 1)));
+        result.runs[$].mask.push_back('1);
         return;
       end
       result.add_write(key_of(scale_target, index));
@@ -759,11 +751,13 @@ package mgw_ref;
                 result.granules++;
               end
             end else begin
+              // a data run also ends where a scale granule fills, so it never reaches 256 granules
               for (int j = 0; j < d.run / 2; j++) begin
-                if (d.to_node && j % 256 == 0) begin
-                  chunk = (d.run / 2 - j < 256) ? d.run / 2 - j : 256;
-                  open_run(result, {d.destination[39:5], 5'h0} + 40'((output_index) * 32), chunk, 1'b0, 1'b1,
-                           int'(output_index));
+                if (d.to_node && (j == 0 || output_index % 32 == 0)) begin
+                  chunk = 32 - int'(output_index % 32);
+                  if (d.run / 2 - j < chunk)
+                    chunk = d.run / 2 - j;
+                  open_run(result, {d.destination[39:5], 5'h0} + 40'(output_index * 32), chunk, 1'b0);
                 end
                 result.add_read(key_of(source, source_offset + 2 * j));
                 result.add_read(key_of(source, source_offset + 2 * j + 1));

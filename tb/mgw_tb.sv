@@ -242,6 +242,10 @@ module mgw_tb;
   localparam longint DIRECT_BASE = 64'h00_3000_0000 >> 5;
   localparam longint SLVERR_GRANULE = SLVERR_BASE >> 5;
   localparam longint DECERR_GRANULE = DECERR_BASE >> 5;
+  localparam longint HELD_BASE = 64'h00_4000_0000 >> 5;
+  localparam longint WALK_SOURCE = 64'h00_5000_0000 >> 5;
+  localparam longint WALK_DESTINATION = 64'h00_6000_0000 >> 5;
+  localparam longint STEP_8MB = 64'h4_0000;
 
   string test_name;
   int seed;
@@ -279,6 +283,23 @@ module mgw_tb;
   string history [$];
   bit history_printed;
   real noc_release_time;
+
+  // read addresses refused in stretches of a few cycles
+  bit stretch_reads;
+  prng stretch_random;
+
+  initial begin
+    stretch_reads = 1'b0;
+    stretch_random = new(64'd11);
+  end
+
+  always begin
+    wait (stretch_reads);
+    u_axi.hold_ar = 1'b1;
+    repeat (stretch_random.range(1, 12)) @(posedge mem_clk);
+    u_axi.hold_ar = 1'b0;
+    repeat (stretch_random.range(1, 4)) @(posedge mem_clk);
+  end
 
   initial begin
     model = new();
@@ -1765,8 +1786,6 @@ module mgw_tb;
     int id;
     longint start_cycle;
     request_record record;
-    bit accepted;
-    bit refused;
     time_limit = 200000.0;
     start();
 
@@ -1876,15 +1895,14 @@ module mgw_tb;
     release_data(CONTROL);
     wait_quiet(20000, "a descriptor with another source's orphan part 1 between its parts");
 
-    // a full descriptor queue while the memory takes no reads
+    // a full descriptor queue while the memory takes no reads: the running descriptor has left the queue, so
+    // the ninth is accepted and the tenth refused
     u_axi.hold_ar = 1'b1;
     for (int i = 0; i < 10; i++) begin
       d = plain_descriptor(axi_address(DIRECT_BASE + 40000 + 64 * i), axi_address(DIRECT_BASE + 50000 + 64 * i), 4,
                            CONTROL);
-      if (i < 8)
+      if (i < 9)
         ids[i] = send_descriptor(CONTROL, d);
-      else if (i == 8)
-        ids[i] = send_descriptor(CONTROL, d, 1'b0, 3'd7, STATUS_QUEUE_FULL);
       else
         ids[i] = send_descriptor(CONTROL, d, 1'b1, STATUS_QUEUE_FULL);
     end
@@ -1899,17 +1917,13 @@ module mgw_tb;
       fail($sformatf("STATUS %h with a full queue, expected queue full and a count of 8", value));
     u_axi.hold_ar = 1'b0;
     wait_quiet(20000, "the queued descriptors");
-    accepted = 1'b1;
-    refused = 1'b1;
     for (int g = 0; g < 4; g++) begin
-      if (u_axi.peek(DIRECT_BASE + 50000 + 512 + g) !== model.memory.read(DIRECT_BASE + 40000 + 512 + g))
-        accepted = 1'b0;
-      if (u_axi.peek(DIRECT_BASE + 50000 + 512 + g) !== initial_granule(DIRECT_BASE + 50000 + 512 + g))
-        refused = 1'b0;
+      if (u_axi.peek(DIRECT_BASE + 50512 + g) !== model.memory.read(DIRECT_BASE + 40512 + g))
+        fail($sformatf("granule %0d of the ninth descriptor, which found one running and seven queued, not copied",
+                       g));
+      if (u_axi.peek(DIRECT_BASE + 50576 + g) !== model.memory.read(DIRECT_BASE + 50576 + g))
+        fail($sformatf("granule %0d of the refused tenth descriptor was written", g));
     end
-    if (!accepted && !refused)
-      fail("the ninth descriptor was neither copied nor refused");
-    $display("the ninth descriptor with eight queued was %s", accepted ? "accepted" : "refused");
     u_apb.read(REG_STATUS, value);
     if (value[12] != 1'b0 || value[20:16] != 5'd0)
       fail($sformatf("STATUS %h with the queue drained", value));
@@ -1978,6 +1992,84 @@ module mgw_tb;
     u_router.credit_bound = bound;
   endtask
 
+  // more finished writes than the burst command FIFO holds, while the memory takes no AW and no W; each round
+  // starts four commands further round the FIFO than the last
+  task automatic held_burst_commands();
+    longint accepted;
+    longint start_cycle;
+    for (int round = 0; round < 4; round++) begin
+      accepted = u_axi.writes_accepted;
+      u_axi.hold_aw = 1'b1;
+      u_axi.hold_w = 1'b1;
+      for (int s = 1; s <= 15; s++)
+        if (!send_write(8'(s), 8'(s), axi_address(HELD_BASE + 64 * round + 4 * s), 1 + s % 4, 0, 31))
+          fail("bench: held write not placed");
+      start_cycle = noc_cycle;
+      while ((u_router.queued() != 0 || u_router.in_flight() != 0) && noc_cycle - start_cycle < 5000)
+        cycles(1);
+      if (u_router.queued() != 0 || u_router.in_flight() != 0)
+        fail("fifteen writes did not all enter the write records while AW and W were held");
+      cycles(300);
+      u_axi.hold_aw = 1'b0;
+      u_axi.hold_w = 1'b0;
+      wait_quiet(20000, "writes held at the AW and W channels");
+      if (u_axi.writes_accepted - accepted != 15)
+        fail($sformatf("fifteen writes held at the AW and W channels gave %0d bursts",
+                       u_axi.writes_accepted - accepted));
+      for (int s = 1; s <= 5; s++)
+        void'(send_write(8'(s), 8'(s), axi_address(HELD_BASE + 256 + 64 * round + 4 * s), 1, 0, 31));
+      wait_quiet(20000, "writes between the held rounds");
+    end
+  endtask
+
+  // source walks with 8 MB steps in dimensions 2 and 3 and carries across 8 MB boundaries, while the memory
+  // refuses read addresses in stretches
+  task automatic walker_high_steps();
+    descriptor_t d;
+    stretch_reads = 1'b1;
+
+    // dimension 1 carries across the boundary, dimension 2 steps 8 MB up, dimension 3 24 MB down
+    d = plain_descriptor(axi_address(WALK_SOURCE - 6), axi_address(WALK_DESTINATION), 4, CONTROL);
+    d.count1 = 3;
+    d.count2 = 3;
+    d.count3 = 2;
+    d.source_stride1 = 5;
+    d.source_stride2 = int'(STEP_8MB) + 3;
+    d.source_stride3 = -3 * int'(STEP_8MB) + 9;
+    d.destination_stride1 = 4;
+    d.destination_stride2 = 12;
+    d.destination_stride3 = 36;
+    send_with_room(d);
+
+    // dimension 2 steps 8 MB down across a boundary, dimension 3 32 MB up
+    d = plain_descriptor(axi_address(WALK_SOURCE + 4 * STEP_8MB + 2), axi_address(WALK_DESTINATION + 256), 2,
+                         CONTROL);
+    d.count1 = 5;
+    d.count2 = 4;
+    d.count3 = 2;
+    d.source_stride1 = 1;
+    d.source_stride2 = -int'(STEP_8MB) - 1;
+    d.source_stride3 = 4 * int'(STEP_8MB);
+    d.destination_stride1 = 2;
+    d.destination_stride2 = 10;
+    d.destination_stride3 = 40;
+    send_with_room(d);
+
+    // single granules 12 MB apart, so that every other step in dimension 2 carries
+    d = plain_descriptor(axi_address(WALK_SOURCE - 1), axi_address(WALK_DESTINATION + 512), 1, CONTROL);
+    d.count2 = 16;
+    d.count3 = 2;
+    d.source_stride2 = int'(STEP_8MB) + int'(STEP_8MB / 2);
+    d.source_stride3 = 8 * int'(STEP_8MB) - 1;
+    d.destination_stride2 = 1;
+    d.destination_stride3 = 16;
+    send_with_room(d);
+
+    wait_quiet(40000, "mover walks with 8 MB steps under read address stalls");
+    stretch_reads = 1'b0;
+    repeat (20) @(posedge mem_clk);
+  endtask
+
   task automatic test_backpressure();
     longint earlier;
     real rate;
@@ -2012,6 +2104,8 @@ module mgw_tb;
     u_axi.r_gap = 0;
     u_axi.b_stall = 0;
     u_axi.read_jitter = 0;
+    walker_high_steps();
+    held_burst_commands();
 
     // sixteen writers: fifteen sources and the mover, first copying, then transforming
     u_axi.write_latency = 150;
@@ -2321,12 +2415,23 @@ module mgw_tb;
     d.scale = axi_address(DIRECT_BASE + 131000);
     send_until(CONTROL, d);
 
-    // a long run to a node: data runs split at 256 granules, ten scale runs
+    // a long run to a node: each of the ten scale runs right after the data run that fills its granule
     d = plain_descriptor(axi_address(DIRECT_BASE + 140000), 40'h05_0000_0000, 600, CONTROL);
     d.mode = 4'd5;
     d.to_node = 1'b1;
     d.destination_node = 8'h0A;
     d.scale = 40'h06_0000_0000;
+    send_until(CONTROL, d);
+
+    // walk runs of 24 output granules to a node: scale granules fill inside a walk run, then at the last one's end
+    d = plain_descriptor(axi_address(DIRECT_BASE + 140000), 40'h07_0000_0040, 48, CONTROL);
+    d.mode = 4'd5;
+    d.count1 = 4;
+    d.source_stride1 = 60;
+    d.destination_stride1 = 7;
+    d.to_node = 1'b1;
+    d.destination_node = 8'h0B;
+    d.scale = 40'h08_0000_0020;
     send_until(CONTROL, d);
 
     // three output granules and a partial scale granule, each in its own burst

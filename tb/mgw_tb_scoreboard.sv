@@ -141,9 +141,8 @@ module mgw_tb_scoreboard;
     end
     foreach (descriptors[key]) begin
       if (shown < limit)
-        $display("  pending MV_DONE to node %02h descriptor %0h status %0d, runs left %0d, scale runs left %0d",
-                 key[11:4], key[3:0], descriptors[key].status, descriptors[key].runs.size(),
-                 descriptors[key].scale_runs.size());
+        $display("  pending MV_DONE to node %02h descriptor %0h status %0d, runs left %0d", key[11:4], key[3:0],
+                 descriptors[key].status, descriptors[key].runs.size());
       shown++;
     end
   endfunction
@@ -216,27 +215,10 @@ module mgw_tb_scoreboard;
     done.status = flit[2:0];
   endfunction
 
-  // a transform data run may end where a scale granule fills, so that the scale run goes out at once
-  function automatic node_run split_run(node_run run, int length);
-    node_run head;
-    head = new();
-    head.address = run.address;
-    head.length = length;
-    head.transform = 1'b1;
-    head.first_output = run.first_output;
-    for (int i = 0; i < length; i++) begin
-      head.data.push_back(run.data.pop_front());
-      head.mask.push_back(run.mask.pop_front());
-    end
-    run.address = run.address + 40'(length * 32);
-    run.length = run.length - length;
-    run.first_output = run.first_output + length;
-    return head;
-  endfunction
-
   function automatic void take_run(logic [287:0] flit);
     int key;
     descriptor_result result;
+    string kind;
     key = descriptor_key(flit[283:276], flit[267:264]);
     if (flit[263:256] != 0 || flit[255:48] != 0)
       fail($sformatf("MV_RUN with nonzero unused bits: %s", describe_flit(flit)));
@@ -248,7 +230,7 @@ module mgw_tb_scoreboard;
     result = null;
     foreach (descriptors[k])
       if (descriptors[k].to_node && descriptors[k].destination_node == flit[283:276] && descriptors[k].id == flit[267:264]
-          && (descriptors[k].runs.size() != 0 || descriptors[k].scale_runs.size() != 0))
+          && descriptors[k].runs.size() != 0)
         result = descriptors[k];
     if (result == null) begin
       fail($sformatf("unexpected MV_RUN: %s", describe_flit(flit)));
@@ -257,24 +239,20 @@ module mgw_tb_scoreboard;
     end
     key = descriptor_key(result.completion_node, result.id);
     if (stream_key != -1 && stream_key != key && descriptors.exists(stream_key)
-        && (descriptors[stream_key].runs.size() != 0 || descriptors[stream_key].scale_runs.size() != 0))
+        && descriptors[stream_key].runs.size() != 0)
       fail($sformatf("MV_RUN of descriptor %0h while descriptor %0h still owes runs", result.id, stream_key[3:0]));
     stream_key = key;
-    if (result.runs.size() != 0 && result.runs[0].address == flit[39:0] && result.runs[0].length == int'(flit[47:40]) + 1)
+    // runs come in exactly the model's order, a scale run straight after the data run that filled it
+    if (result.runs[0].address == flit[39:0] && result.runs[0].length == int'(flit[47:40]) + 1) begin
       open_run = result.runs.pop_front();
-    else if (result.runs.size() != 0 && result.runs[0].address == flit[39:0] && result.runs[0].transform
-             && result.runs[0].length > int'(flit[47:40]) + 1
-             && (result.runs[0].first_output + int'(flit[47:40]) + 1) % 32 == 0)
-      open_run = split_run(result.runs[0], int'(flit[47:40]) + 1);
-    else if (result.scale_runs.size() != 0 && result.scale_runs[0].address == flit[39:0]
-             && result.scale_runs[0].length == int'(flit[47:40]) + 1)
-      open_run = result.scale_runs.pop_front();
-    else begin
-      fail($sformatf("MV_RUN address %h length %0d for descriptor %0h, expected %s%s", flit[39:0],
-                     int'(flit[47:40]) + 1, result.id,
-                     (result.runs.size() != 0) ? $sformatf("run at %h length %0d", result.runs[0].address,
-                                                          result.runs[0].length) : "no data run",
-                     (result.scale_runs.size() != 0) ? $sformatf(" or scale run at %h", result.scale_runs[0].address) : ""));
+    end else begin
+      if (result.runs[0].scale)
+        kind = "scale";
+      else
+        kind = "data";
+      fail($sformatf("MV_RUN address %h length %0d for descriptor %0h, expected the %s run at %h length %0d",
+                     flit[39:0], int'(flit[47:40]) + 1, result.id, kind, result.runs[0].address,
+                     result.runs[0].length));
       unexpected++;
       return;
     end
@@ -316,9 +294,8 @@ module mgw_tb_scoreboard;
       fail($sformatf("MV_DONE to node %02h descriptor %0h status %0d, expected %0d (or %0d)", flit[283:276],
                      flit[267:264], flit[2:0], result.status, result.alternate));
     if (flit[2:0] != STATUS_ABORT && flit[2:0] != STATUS_QUEUE_FULL
-        && (result.runs.size() != 0 || result.scale_runs.size() != 0 || (stream_key == key && open_run != null)))
-      fail($sformatf("MV_DONE of descriptor %0h before its data: %0d runs and %0d scale runs still owed", result.id,
-                     result.runs.size(), result.scale_runs.size()));
+        && (result.runs.size() != 0 || (stream_key == key && open_run != null)))
+      fail($sformatf("MV_DONE of descriptor %0h before its data: %0d runs still owed", result.id, result.runs.size()));
     if (stream_key == key) begin
       open_run = null;
       stream_key = -1;
