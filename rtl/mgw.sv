@@ -293,7 +293,7 @@ module mgw #(
     .snap_drop(snap_drop),
     .snap_err(snap_err),
     .noc_busy({st_busy, mv_busy, wr_busy, rd_busy}),
-    .mem_busy({mwr_busy, mrd_busy}),
+    .mem_busy(mem_busy_status),
     .noc_mem_down(noc_mem_down),
     .mv_queue_full(mv_queue_full),
     .mv_queue_count(mv_queue_count),
@@ -416,6 +416,18 @@ module mgw #(
     .drop_count(drop_count),
     .err_count(err_count)
   );
+
+  // mem busy for the status snapshot, registered on the free clock so that its
+  // synchronizer samples one flop and not the OR of the mem units' registers
+  logic [1:0] mem_busy_status;
+
+  always_ff @(posedge mem_root) begin
+    if (mem_rst) begin
+      mem_busy_status <= 2'b00;
+    end else begin
+      mem_busy_status <= {mwr_busy, mrd_busy};
+    end
+  end
 
   // wake
   mgw_wake u_wake (
