@@ -16,7 +16,7 @@ SHIFT_SDC := constraints/mgw_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
 
 .PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow
-.PHONY: all synth floorplan place cts route final views signoff model test ci lec-place lec-place-bad \
+.PHONY: all synth floorplan place cts route eco final views signoff model test ci lec-place lec-place-bad \
         check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
@@ -75,15 +75,31 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sum
 	$(call pnr,flow/route.tcl,$(BUILD)/logs/5_route.log)
 route: $(BUILD)/5_route.odb
 
-# fill, sign-off DEF and netlist, GDS merged in KLayout
-$(eval $(call inputs,final,$(BUILD)/5_route.odb $(FLOW_COMMON) flow/final.tcl flow/merge_gds.py))
+# repair on the extracted routed wires, touched nets routed again: port buffers,
+# limits and hold in the functional mode, hold in shift mode, then the functional
+# mode once more
+$(eval $(call inputs,eco,$(BUILD)/5_route.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl))
+$(BUILD)/5_4_eco.odb: $(BUILD)/eco.sum
+	@echo "eco"
+	ECO_INPUT=5_route.odb ECO_OUTPUT=5_2_eco.odb ECO_SDC=$(FUNC_SDC) ECO_PORTS=1 ECO_HOLD_MARGIN=15 \
+	  $(call pnr,flow/eco.tcl,$(BUILD)/logs/5_2_eco.log)
+	ECO_INPUT=5_2_eco.odb ECO_OUTPUT=5_3_eco.odb ECO_SDC=$(SHIFT_SDC) ECO_PORTS=0 ECO_HOLD_MARGIN=15 \
+	  $(call pnr,flow/eco.tcl,$(BUILD)/logs/5_3_eco.log)
+	ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco.odb ECO_SDC=$(FUNC_SDC) ECO_PORTS=0 ECO_HOLD_MARGIN=15 \
+	  $(call pnr,flow/eco.tcl,$(BUILD)/logs/5_4_eco.log)
+eco: $(BUILD)/5_4_eco.odb
+
+# fill, sign-off DEF and netlist, GDS merged in KLayout, layout picture
+$(eval $(call inputs,final,$(BUILD)/5_4_eco.odb $(FLOW_COMMON) flow/final.tcl flow/merge_gds.py flow/picture.tcl))
 $(BUILD)/6_final.odb: $(BUILD)/final.sum
 	@echo "final"
 	$(call pnr,flow/final.tcl,$(BUILD)/logs/6_final.log)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py \
 	  -rd def_path=$(BUILD)/6_final.def -rd out=$(BUILD)/6_final.gds -rd platform=$(PLATFORM_DIR) \
 	  > $(BUILD)/logs/6_merge.log 2>&1
-$(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$(BUILD)/6_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/6_picture.log 2>&1
+$(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.png: $(BUILD)/6_final.odb
 final: $(BUILD)/6_final.odb
 
 # hand-off views, one session per corner

@@ -1,29 +1,26 @@
 set stage_database $::env(BUILD)/3_place.odb
 source flow/setup.tcl
+set db [ord::get_db]
 set block [ord::get_db_block]
+proc dbu_of {value} { expr {round($value * [$::block getDbUnitsPerMicron])} }
 
-# clock roots and the six regional gates at the middle of the south edge
-# The regional gates are the clock gates that the top instantiates itself, so their
-# flat names have a single level above the kit cell.
-set core [$block getCoreArea]
-set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-set step [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
-set slot 0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-  set cell [[$inst getMaster] getName]
-  set name [$inst getName]
-  set regional [expr {[string match ICG* $cell] && [regexp {^[^.]+\.[^.]+$} $name]}]
-  set root [expr {[string match AO22* $cell] && [string match *root*.u_mux $name]}]
-  if {!$regional && !$root} continue
-  set x [expr {$centre + (($slot % 2) ? 1 : -1) * (($slot + 1) / 2) * $step}]
-  $inst setLocation $x [expr {[$core yMin] + $step}]
-  $inst setPlacementStatus PLACED
-  incr slot
+# root muxes and regional gates
+# The floorplan fixes them at the middle of the south edge; a tree below a gate that
+# has moved away would start late and eat the wake path.
+set fixed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(noc|mem|apb)_mux\.u_mux$|^u_[a-z_]+_gate\.u_icg$} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    incr fixed
+  }
 }
-detailed_placement
+if {$fixed != 9} {
+  error "expected 3 root muxes and 6 regional gates fixed by the floorplan, found $fixed"
+}
 
-# register file and staging clock pins join the register tree after it is built, so
-# that the tree builder does not balance them on a macro tree of their own
+# macro clock pins
+# The tree builder would balance the register files and the staging store on a macro
+# tree of their own, which reaches them well before the registers. Their clock pins
+# are taken off before the tree is built and joined to the register tree after.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -35,28 +32,122 @@ foreach inst [$block getInsts] {
   }
 }
 
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -max_skew 60
-
-foreach pair $macro_clocks {
-  lassign $pair iterm net
-  $iterm connect $net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
 }
 
-# constraints again, now against the built tree
+# tree in LVT buffers
+# A slew aim of 50 ps at SS keeps each level lightly loaded, which gives a shorter
+# tree than fewer levels near the 60 ps limit at typical.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
+  -max_skew 45 -max_slew 50
+
+# The tree builder buffers the port ahead of each root mux, although the mux sits at
+# the pin; the buffer only adds delay, so the mux takes the port again.
+foreach domain {noc mem apb} {
+  set input [[$block findInst u_${domain}_mux.u_mux] findITerm A1]
+  set driver [driver_of [$input getNet]]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set buffer [$driver getInst]
+  set port_net [[$buffer findITerm A] getNet]
+  if {[llength [$port_net getBTerms]] != 1} continue
+  set buffered [$input getNet]
+  $input disconnect
+  $input connect $port_net
+  if {[llength [$buffered getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffered
+  }
+}
+
+# leaf nets below a clock net, through the tree's buffers but not through a gate
+proc leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
+      } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      }
+    }
+    if {$registers} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+# Each macro clock pin loads a leaf with 25 fF and sits up to 30 um from it, so it
+# gets a buffer of its own beside its pin, driven from the level above that leaf.
+set index 0
+foreach pair $macro_clocks {
+  lassign $pair iterm net
+  lassign [$iterm getAvgXY] found px py
+  set best NULL
+  set best_distance inf
+  foreach leaf [leaf_nets $net] {
+    set driver [driver_of $leaf]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found dx dy
+    if {!$found} continue
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} { error "no leaf of [$net getName] for [[$iterm getInst] getName]" }
+  set parent [[[$best getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] clkbuf_macro_$index]
+  set leaf [odb::dbNet_create $block clknet_macro_$index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  $buffer setLocation [expr {$px - [dbu_of 2.0]}] $py
+  $buffer setPlacementStatus PLACED
+  puts [format "clock pin %s/%s from %s through clkbuf_macro_%d" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$parent getName] $index]
+  incr index
+}
+global_connect
+detailed_placement
+
+# constraints again, against the built tree
 set ::clock_tree_built 1
 read_sdc constraints/mgw_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets
+report_worst_slack -max > $build/reports/4_cts_before_repair.rpt
+report_worst_slack -min >> $build/reports/4_cts_before_repair.rpt
+
+# setup, then hold at both corners
+# Each macro input wants about 50 ps of hold; the margin covers the difference
+# between the estimate and the extracted wires.
 repair_timing -setup
-repair_timing -hold -hold_margin 0.005
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 
+estimate_parasitics -placement
 report_clock_skew > $build/reports/4_cts_skew.rpt
 report_clock_latency > $build/reports/4_cts_latency.rpt
 report_worst_slack -max > $build/reports/4_cts_slack.rpt
 report_worst_slack -min >> $build/reports/4_cts_slack.rpt
+report_tns >> $build/reports/4_cts_slack.rpt
+report_checks -path_delay max -group_path_count 10 > $build/reports/4_cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 > $build/reports/4_cts_hold_paths.rpt
+report_design_area > $build/reports/4_cts_area.rpt
+
 write_db $build/4_cts.odb
+write_def $build/4_cts.def

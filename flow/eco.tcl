@@ -1,18 +1,119 @@
-# an ECO round on the routed database: the change script named by ECO_SCRIPT edits
-# the netlist, and only the touched nets are routed again
-set stage_database $::env(BUILD)/5_route.odb
+# Each round reads the database that the one before it wrote, in a session of its
+# own, because the slack reported after routing in the repairing session can differ
+# from that of the saved database.
+# A round in shift mode repairs the hold of paths that only that mode times, such
+# as those between the functional clocks, which scan_clk drives alike.
+set stage_database $::env(BUILD)/$::env(ECO_INPUT)
+set stage_sdc $::env(ECO_SDC)
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_sdc constraints/mgw_func.sdc
+read_sdc $stage_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-remove_fillers
-global_route -start_incremental
-source $::env(ECO_SCRIPT)
-detailed_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
-global_connect
+# timing on the extracted wires, read back as SPEF so that the timer uses them
+proc extract_for_timing {file} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $file
+  read_spef $file
+}
+define_process_corner -ext_model_index 0 X
+extract_for_timing $build/[file rootname $::env(ECO_OUTPUT)]_before.spef
+report_worst_slack -max > $build/reports/[file rootname $::env(ECO_OUTPUT)]_slack.rpt
+report_worst_slack -min >> $build/reports/[file rootname $::env(ECO_OUTPUT)]_slack.rpt
+report_tns >> $build/reports/[file rootname $::env(ECO_OUTPUT)]_slack.rpt
 
-write_db $build/5_route_eco.odb
+# pins and places of every signal net before the repair
+proc net_shape {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getMaster] $x $y]
+  }
+  lsort $pins
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_shape $net]
+}
+
+# repair, routed again only where it changed a net
+# Setup is repaired only where it fails, since a repair of a met design resizes
+# thousands of cells and sends their nets back to the router.
+global_route -start_incremental
+if {[worst_slack -max] < 0} {
+  repair_timing -setup
+}
+
+# port buffers and electrical limits, in the first round
+if {$::env(ECO_PORTS)} {
+  buffer_ports -inputs -outputs
+  repair_design
+}
+
+# hold on the extracted wires
+# The repair command times the nets it edits on placement estimates, on which the
+# port registers and the regions of one clock stand apart otherwise than on the
+# routed tree. Each end that misses hold on the extracted wires gets a chain of
+# buffers ahead of its pin instead, as long as its setup slack allows.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set buffer_delay 9.0
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set round eco_[string map {_eco {}} [file rootname $::env(ECO_OUTPUT)]]
+set index 0
+set skipped 0
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 20000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set slack [get_property $path slack]
+  set count [expr {int(ceil(($hold_margin - $slack) / $buffer_delay))}]
+  set setup [get_property $pin slack_max]
+  if {![string is double -strict $setup] || $setup < 3 * $count * $buffer_delay} {
+    puts [format "eco: hold %.1f ps at %s left, setup slack %s" $slack [get_full_name $pin] $setup]
+    incr skipped
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} continue
+  lassign [[$iterm getInst] getLocation] x y
+  set driver_net [$iterm getNet]
+  $iterm disconnect
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [odb::dbInst_create $block $hold_master ${round}_hold_${index}_$step]
+    set output [odb::dbNet_create $block ${round}_hold_net_${index}_$step]
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set driver_net $output
+  }
+  $iterm connect $driver_net
+  incr index
+}
+puts "eco: $index hold ends buffered, $skipped left for want of setup slack"
+global_connect
+detailed_placement
+check_placement
+
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_shape $net]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $build/reports/[file rootname $::env(ECO_OUTPUT)]_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
+
+# saved before extraction, which drops the router's patches
+write_db $build/$::env(ECO_OUTPUT)
+
+extract_for_timing $build/[file rootname $::env(ECO_OUTPUT)].spef
+report_worst_slack -max >> $build/reports/[file rootname $::env(ECO_OUTPUT)]_slack.rpt
+report_worst_slack -min >> $build/reports/[file rootname $::env(ECO_OUTPUT)]_slack.rpt
+report_tns >> $build/reports/[file rootname $::env(ECO_OUTPUT)]_slack.rpt

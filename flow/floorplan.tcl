@@ -169,6 +169,78 @@ place_pins -hor_layers M4 -ver_layers M5 -exclude top:*
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 
+# clock roots and regional gates
+# The root muxes go on the first row at their clock pins and the six regional gates
+# in the rows above them, fixed before global placement, so that the placer draws the
+# wake logic toward the gates and the enable path is timed from the start.
+set roots {}
+set gates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set cell [[$inst getMaster] getName]
+  if {[string match AO22* $cell] && [regexp {^u_(noc|mem|apb)_mux\.u_mux$} $name]} { lappend roots $inst }
+  if {[string match ICG* $cell] && [regexp {^u_[a-z_]+_gate\.u_icg$} $name]} { lappend gates $inst }
+}
+if {[llength $roots] != 3 || [llength $gates] != 6} {
+  error "expected 3 root muxes and 6 regional gates, found [llength $roots] and [llength $gates]"
+}
+
+proc clock_pin_x {port} {
+  set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+set taken {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc place_near {inst x row} {
+  set site [dbu $::site_width]
+  set width [[$inst getMaster] getWidth]
+  set y [expr {[[$::block getCoreArea] yMin] + $row * [dbu $::row_height]}]
+  set x [expr {round(double($x - [[$::block getCoreArea] xMin]) / $site) * $site + [[$::block getCoreArea] xMin]}]
+  for {set index 0} {$index < 120} {incr index} {
+    set step [expr {($index % 2 ? -1 : 1) * (($index + 1) / 2)}]
+    set left [expr {$x + $step * $site}]
+    set free 1
+    foreach box $::taken {
+      lassign $box bx0 by0 bx1 by1
+      if {$by0 < $y + [dbu $::row_height] && $by1 > $y && $bx0 < $left + $width && $bx1 > $left} { set free 0; break }
+    }
+    if {$free} {
+      $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+      $inst setLocation $left $y
+      $inst setPlacementStatus FIRM
+      lappend ::taken [list $left $y [expr {$left + $width}] [expr {$y + [dbu $::row_height]}]]
+      return
+    }
+  }
+  error "no room for [$inst getName] near the clock pins"
+}
+# Every register's insertion delay passes a root mux and most pass a gate, so both
+# are taken to LVT and the gates to the drive of the first trunk buffer.
+foreach inst $roots {
+  $inst swapMaster [$db findMaster AO22x2_ASAP7_75t_L]
+}
+foreach inst $gates {
+  $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
+}
+foreach inst $roots {
+  regexp {^u_(\w+)_mux} [$inst getName] -> domain
+  place_near $inst [clock_pin_x ${domain}_clk] 0
+}
+set gate_step [dbu 2.16]
+set slot(noc) 0
+set slot(mem) 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+  set domain [clock_domain [$inst findITerm CLK]]
+  set side [expr {$domain eq "noc" ? -1 : 1}]
+  set x [expr {[clock_pin_x ${domain}_clk] + $side * (1 + $slot($domain) / 2) * $gate_step}]
+  place_near $inst $x [expr {2 + $slot($domain) % 2}]
+  incr slot($domain)
+}
+
 source flow/pdn.tcl
 source flow/scan_swap.tcl
 

@@ -26,7 +26,11 @@ pdngen
 
 # M6 crossing bands
 # Signals of the mem_clk side reach the west pin faces of the register files over
-# the macros on M6, so the M6 straps and their vias are taken out of each band.
+# the macros on M6, so every other M6 strap pair and its vias are taken out of each
+# band. The pairs that stay are the only way from the macros' M5 straps to the M7
+# pins, since M5 and M7 both run north to south.
+set m6_pitch [dbu 5.4]
+set m6_first [expr {[[$block getCoreArea] yMin] + [dbu 0.513]}]
 set m6 [[ord::get_db_tech] findLayer M6]
 set bands {}
 foreach low [list $write_low [lindex $rows(return) 0]] {
@@ -44,6 +48,8 @@ foreach net_name {VDD VSS} {
         set on_m6 [expr {[[$box getTechLayer] getName] eq "M6"}]
       }
       if {!$on_m6} continue
+      set pair [expr {int(floor((([$box yMin] + [$box yMax]) / 2.0 - $m6_first) / $m6_pitch))}]
+      if {$pair % 2 == 0} continue
       foreach band $bands {
         lassign $band bx0 by0 bx1 by1
         if {[$box yMin] >= $by1 || [$box yMax] <= $by0 || [$box xMax] <= $bx0 || [$box xMin] >= $bx1} continue

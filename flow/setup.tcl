@@ -35,7 +35,8 @@ if {[info exists stage_netlist]} {
 }
 # constraints, once the scan swap has made the flops anew
 if {![info exists stage_netlist]} {
-  read_sdc constraints/mgw_func.sdc
+  if {![info exists stage_sdc]} { set stage_sdc constraints/mgw_func.sdc }
+  read_sdc $stage_sdc
 }
 
 # wire estimates
