@@ -1,0 +1,103 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slacks are the
+worst of the functional mode over SS and FF, in ps, from the flow's own
+reports unless the row names the sign-off run. Area is the standard-cell and
+macro area from ``report_design_area``, and cells are placed standard cells
+without taps, fill and decap. A dash marks a figure that the run did not
+produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - 002a
+     - placement
+     - +45
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 72,092
+   * - 002b
+     - placement
+     - -5.4
+     - -
+     - -
+     - -
+     - -
+     - 18,706
+     - 77,062
+   * - 002c
+     - placement
+     - +37.8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 74,064
+   * - 003a
+     - clock tree
+     - +23.8
+     - 0
+     - +10.0
+     - -
+     - -
+     - 19,650
+     - -
+   * - 003b
+     - clock tree
+     - +6.5
+     - 0
+     - +10.0
+     - -
+     - -
+     - 19,433
+     - -
+   * - 004a
+     - final
+     - +32.2 (no wires)
+     - 0
+     - -27.2 (no wires)
+     - 0
+     - 0
+     - 19,624
+     - -
+   * - 005
+     - final
+     - +99.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 19,319
+     - 90,119
+   * - 006, sign-off of 005
+     - sign-off
+     - met
+     - 0
+     - -6.3 (func FF), -96.0 (shift SS)
+     - -
+     - 0
+     - -
+     - -
+   * - 006
+     - final
+     - +8.5
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 19,521
+     - 92,636
