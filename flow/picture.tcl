@@ -8,4 +8,4 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
 # layout picture
-save_image -width 640 $::env(PICTURE_PNG)
+save_image -width 400 $::env(PICTURE_PNG)
