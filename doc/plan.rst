@@ -191,6 +191,13 @@ is enabled for the next edge by any of these terms:
 
 A stopped region holds its outputs, so ungated logic may read them.
 
+The three root muxes and the six gates are fixed on the first rows at the
+middle of the south edge before placement. In the layout the muxes are LVT
+cells and the gates are swapped from the wrapper's ``ICGx1`` RVT cell to
+``ICGx4`` LVT for drive. The tree uses LVT buffers, and each SRAM clock pin is
+driven by its own buffer beside the pin, since a 25 fF macro pin at the end of
+a shared leaf arrived last and broke the insertion limit (run 003).
+
 Resets
 ~~~~~~
 
@@ -305,7 +312,12 @@ Floorplan
 Each register-file buffer is a 2x2 block about 60 um tall with its pins facing
 west toward the ``noc_clk`` side, and a channel between its two columns. Their
 pins are on M4 and the macros block M1 to M4, so the ``mem_clk`` side reaches
-them across the macros on M6, and M6 straps stay out of those bands. The
+them across the macros on M6. Every other M6 strap pair is taken out of those
+bands, which leaves about 94% of the M6 tracks there to signals. The pairs that
+stay are needed, because M5 and M7 both run north to south and the macros'
+supply reaches the M7 pins only through M6. With every M6 strap taken out, the
+first sign-off measured a static drop of 62% at a return-buffer macro (run
+006). The
 staging pair is flush with the north edge. NoC inbound pins sit at the middle
 of the west edge with the outbound pins below them. Each macro input needs
 about 50 ps of hold at every corner, so room is left beside the pin faces for
