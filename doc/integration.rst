@@ -77,7 +77,10 @@ Power
 -----
 
 The supply pins are the M7 straps. The top's M8 straps are assumed every 20 um
-per rail pair, crossing them. The partition's own static drop, fed at those
+per rail pair, crossing them, with VDD 5 um and VSS 15 um above the core's
+lower edge in each pitch. ``flow/power_sources.tcl`` prints these crossing
+points for the sign-off drop analysis and must be run again when the core
+changes size. The partition's own static drop, fed at those
 crossings, is at most 3% per rail, and the drop in the top's M8 and M9 comes on
 top of it as part of the chip's budget. Macro power is taken as 4 mW per
 256x128 RAM and 1.5 mW per 64x64 register file.
