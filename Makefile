@@ -1,6 +1,7 @@
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
+-include scripts/checks.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -149,6 +150,7 @@ signoff:
 	$(MAKE) final views
 	$(MAKE) lec-place check-floorplan
 	signoff run signoff/mgw.toml
+	$(MAKE) checks checks-bad
 
 model:
 
