@@ -84,3 +84,13 @@ first attempt named the new cells ``5_2_eco_hold_*``; a Verilog name cannot
 begin with a digit, and the sign-off run that read them stopped in its
 netlist checks, so it was ended after three minutes and the cells are now
 named ``eco_5_2_hold_*``.
+
+The project's own checks on the routed netlist and DEF of 005 (``make checks``):
+clock tree 346.5 ps insertion and 65.5 ps skew on ``noc_clk``, 256.9 and 39.5 ps
+on ``mem_clk``; SLVT 2.6% of 90,119 cells; the six gates 3 to 6 um from their
+roots; sixteen chains of 21,678 flops flushed; idle over full-load
+standard-cell power 5.2% at SS (3.8% at TT) from the ``idle`` and
+``workload`` runs on the netlist. The ``noc_clk`` insertion delay has 3.5 ps of
+margin, and read 350.1 ps with the flow's own SPEF in place of the script's
+extraction, so it may fail under another extraction. Its latest sink is a
+staging macro clock pin, about 40 ps after the latest flop.
