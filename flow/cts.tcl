@@ -123,6 +123,80 @@ foreach pair $macro_clocks {
 global_connect
 detailed_placement
 
+# scan clock balance
+# In shift mode scan_clk drives all three trees through the root muxes, so a path
+# between two functional domains is timed as a path of one clock, and the difference
+# between the trees' insertion delays is skew on it: the sign-off of run 005 found
+# hold misses of up to 96 ps from apb registers into noc ones in shift mode, and the
+# flow's hold repair in that mode put long buffer chains onto crossing paths that
+# the functional mode times. Clock buffers on scan_clk ahead of the muxes of the
+# shorter trees make up the difference; the functional clocks do not pass them.
+read_sdc constraints/mgw_func.sdc
+set_propagated_clock [all_clocks]
+set domain_pins {}
+foreach domain {noc mem apb} {
+  dict set domain_pins $domain [all_registers -clock ${domain}_clk -clock_pins]
+}
+# shift mode on top of the functional constraints: the muxes take scan_clk
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_case_analysis 1 [get_ports scan_mode]
+set_propagated_clock [get_clocks scan_clk]
+
+proc mean_scan_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq "" || $late eq "INF" || $late eq "-INF"} continue
+    set total [expr {$total + $late}]
+    incr count
+  }
+  if {$count == 0} { error "no scan_clk arrival at the clock pins of a domain" }
+  return [expr {$total / $count}]
+}
+
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_index 0
+estimate_parasitics -placement
+set noc_mean [mean_scan_arrival [dict get $domain_pins noc]]
+foreach domain {mem apb} {
+  set mux_input [[$block findInst u_${domain}_mux.u_mux] findITerm B1]
+  lassign [[$mux_input getInst] getLocation] mux_x mux_y
+  set added 0
+  while 1 {
+    set mean [mean_scan_arrival [dict get $domain_pins $domain]]
+    set short [expr {$noc_mean - $mean}]
+    # stop within half a buffer's delay of the noc tree
+    if {$added > 0} {
+      set step [expr {($mean - $previous) }]
+    } else {
+      set step 14.0
+    }
+    if {$short < $step / 2.0 || $added >= 40} break
+    set previous $mean
+    # one more buffer right ahead of the mux input
+    set net [$mux_input getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster $balance_buffer] clkbuf_scan_${domain}_$balance_index]
+    set next [odb::dbNet_create $block clknet_scan_${domain}_$balance_index]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $mux_input disconnect
+    $mux_input connect $next
+    $buffer setLocation [expr {$mux_x + [dbu_of [expr {0.3 * $added}]]}] [expr {$mux_y + [dbu_of 2.16]}]
+    $buffer setPlacementStatus PLACED
+    incr balance_index
+    incr added
+    estimate_parasitics -placement
+  }
+  puts [format "scan clock balance: %s tree %.1f ps mean at SS against noc %.1f ps, %d buffers ahead of its mux" \
+    $domain [mean_scan_arrival [dict get $domain_pins $domain]] $noc_mean $added]
+}
+unset_case_analysis [get_ports scan_mode]
+delete_clock [get_clocks scan_clk]
+global_connect
+detailed_placement
+
 # constraints again, against the built tree
 set ::clock_tree_built 1
 read_sdc constraints/mgw_func.sdc
