@@ -22,6 +22,32 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL only declares the ports"
 
+# ports that the interface specification leaves unused or fixed
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize", "axi_awsize", "axi_arburst", "axi_awburst"]
+reason = "the AXI master issues only INCR bursts of 32-byte beats (interface specification: AxSIZE = 5, AxBURST = 1)"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[21]", "apb_prdata[23]", "apb_prdata[25]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register has a field above bit 20, and these bits of the ID value 0x4D475701 are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers sit at word-aligned offsets (interface specification, registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "PPROT is ignored (interface specification, registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable field lies above bit 15, and a write to a counter clears it whatever its data"
+
 # clock-domain crossings, as the plan's crossing table has them
 [[crossing]]
 scheme = "reset"
@@ -31,24 +57,28 @@ reason = "each reset pin is asynchronous and enters only its two-stage reset syn
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.noc_acknowledge", "u_cfg_cdc.unloaded", "u_reset_ctrl.mem_state", "u_reset_ctrl.noc_rst_q", "u_reset_ctrl.noc_state", "u_apb.request", "u_apb_reset_sync.reset_stage2"]
-reason = "handshake requests and acknowledges and reset states are levels held until the other side has seen them"
+gated_by = ["u_reset_ctrl.noc_rst_q"]
+reason = "handshake requests and acknowledges and reset states are levels held until the other side has seen them; the noc side's internal reset, itself from a reset synchronizer, clears its stages"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_write.u_free_fifo.u_ptr.rd_gray", "u_write.u_free_fifo.u_ptr.wr_gray", "u_write.u_cmd_fifo.u_ptr.rd_gray", "u_write.u_cmd_fifo.u_ptr.wr_gray", "u_write.u_bresp_fifo.u_ptr.rd_gray", "u_write.u_bresp_fifo.u_ptr.wr_gray", "u_read.u_buffer_ptr.rd_gray", "u_read.u_buffer_ptr.wr_gray", "u_read.u_ar_fifo.u_ptr.rd_gray", "u_read.u_ar_fifo.u_ptr.wr_gray"]
-reason = "Gray pointers of the crossing FIFOs, one bit changing per step"
+gated_by = ["u_reset_ctrl.noc_state", "u_reset_ctrl.mem_state"]
+reason = "Gray pointers of the crossing FIFOs, one bit changing per step; the reset controller clears the stages only once both sides have stopped"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.gate_force"]
 to = ["u_cfg_cdc.u_mem_force_sync.sync_stage1"]
-reason = "gate override bits for the mem regions, static levels from the APB registers"
+gated_by = ["u_reset_ctrl.mem_rst_q"]
+reason = "gate override bits for the mem regions, static levels from the APB registers; the mem side's internal reset clears the stages"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_read.u_axi.*", "u_write.u_axi.*"]
+from = ["mem_busy_status"]
 to = ["u_cfg_cdc.u_busy_sync.sync_stage1"]
-reason = "mem-side busy status read by software"
+gated_by = ["u_reset_ctrl.noc_rst_q"]
+reason = "mem-side busy status, one register per bit ahead of the synchronizer, read by software as a level; the noc side's internal reset clears the stages"
 
 [[crossing]]
 scheme = "qualified"
