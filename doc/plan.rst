@@ -176,7 +176,9 @@ the south edge.
      - write buffer read, AW, W, B
 
 Only the hub input register, the credit counters, the wake logic, the
-synchronizers that wake a region and the control registers are ungated. A gate
+synchronizers that wake a region, the control registers and the ``mem_clk``
+register that launches the busy status into ``noc_clk`` are ungated (the
+status must follow the engines while their gates are shut). A gate
 is enabled for the next edge by any of these terms:
 
 * the flit in the hub input register, decoded by type;
