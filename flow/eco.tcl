@@ -11,6 +11,17 @@ read_sdc $stage_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# the value that a constraints file gives a port by set_case_analysis
+proc sdc_case_value {file port} {
+  set source [open $file]
+  set text [read $source]
+  close $source
+  if {![regexp -line "^\\s*set_case_analysis\\s+(\\S+)\\s+\\\[get_ports $port\\\]" $text -> value]} {
+    error "no set_case_analysis for $port in $file"
+  }
+  return $value
+}
+
 # timing on the extracted wires, read back as SPEF so that the timer uses them
 proc extract_for_timing {file} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -47,9 +58,17 @@ if {[worst_slack -max] < 0} {
 }
 
 # port buffers and electrical limits, in the first round
+# The scan enable is held by case analysis in both modes, and the timer gives a
+# constant net no slew, so the repair left an overloaded branch of its tree alone
+# (0.377 ns against 0.32 at SS in the sign-off of run 007): its case is lifted
+# for the repair and set again after it.
 if {$::env(ECO_PORTS)} {
   buffer_ports -inputs -outputs
+  set scan_enable [get_ports scan_en]
+  set held_value [sdc_case_value $stage_sdc scan_en]
+  unset_case_analysis $scan_enable
   repair_design
+  set_case_analysis $held_value $scan_enable
 }
 
 # hold on the extracted wires
