@@ -314,12 +314,12 @@ Floorplan
 Each register-file buffer is a 2x2 block about 60 um tall with its pins facing
 west toward the ``noc_clk`` side, and a channel between its two columns. Their
 pins are on M4 and the macros block M1 to M4, so the ``mem_clk`` side reaches
-them across the macros on M6. Every other M6 strap pair is taken out of those
-bands, which leaves about 94% of the M6 tracks there to signals. The pairs that
-stay are needed, because M5 and M7 both run north to south and the macros'
-supply reaches the M7 pins only through M6. With every M6 strap taken out, the
-first sign-off measured a static drop of 62% at a return-buffer macro (run
-006). The
+them across the macros on M6. Every M6 strap pair stays over the macros, which
+leaves about 88% of the M6 tracks there to signals, because M5 and M7 both run
+north to south and the macros' supply reaches the M7 pins only through M6. With
+every M6 strap taken out there, the first sign-off measured a static drop of
+62% at a return-buffer macro (run 006); with every other pair taken out, 3.2%
+on VDD and 3.6% on VSS (run 007), against 3%. The
 staging pair is flush with the north edge. NoC inbound pins sit at the middle
 of the west edge with the outbound pins below them. Each macro input needs
 about 50 ps of hold at every corner, so room is left beside the pin faces for

@@ -24,44 +24,9 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# M6 crossing bands
-# Signals of the mem_clk side reach the west pin faces of the register files over
-# the macros on M6, so every other M6 strap pair and its vias are taken out of each
-# band. The pairs that stay are the only way from the macros' M5 straps to the M7
-# pins, since M5 and M7 both run north to south.
-set m6_pitch [dbu 5.4]
-set m6_first [expr {[[$block getCoreArea] yMin] + [dbu 0.513]}]
-set m6 [[ord::get_db_tech] findLayer M6]
-set bands {}
-foreach low [list $write_low [lindex $rows(return) 0]] {
-  set high [expr {$low + 2 * $regfile_height + $buffer_row_gap}]
-  lappend bands [list [dbu [expr {$west_column - $regfile_channel}]] [dbu $low] [[$block getDieArea] xMax] [dbu $high]]
-}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      set on_m6 0
-      if {[$box isVia]} {
-        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-        set on_m6 [expr {[[$via getBottomLayer] getName] eq "M6" || [[$via getTopLayer] getName] eq "M6"}]
-      } else {
-        set on_m6 [expr {[[$box getTechLayer] getName] eq "M6"}]
-      }
-      if {!$on_m6} continue
-      set pair [expr {int(floor((([$box yMin] + [$box yMax]) / 2.0 - $m6_first) / $m6_pitch))}]
-      if {$pair % 2 == 0} continue
-      foreach band $bands {
-        lassign $band bx0 by0 bx1 by1
-        if {[$box yMin] >= $by1 || [$box yMax] <= $by0 || [$box xMax] <= $bx0 || [$box xMin] >= $bx1} continue
-        if {![$box isVia] && [$box xMin] < $bx0} {
-          odb::dbSBox_create $swire $m6 [$box xMin] [$box yMin] $bx0 [$box yMax] [$box getWireShapeType]
-        }
-        if {![$box isVia] && [$box xMax] > $bx1} {
-          odb::dbSBox_create $swire $m6 $bx1 [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]
-        }
-        odb::dbSBox_destroy $box
-        break
-      }
-    }
-  }
-}
+# Every M6 strap pair stays over the register files: M5 and M7 both run north to
+# south, so M6 is the macros' only way from their M5 straps to the M7 pins. With
+# every other pair taken out there, sign-off read 3.2% static drop on VDD and 3.6%
+# on VSS at a return-buffer register file (run 007, against 3%); with every pair,
+# the macros' own drop at the floorplan fell by about 40% (analyze_power_grid at SS
+# with Liberty's default activity, run 008).
