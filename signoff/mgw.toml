@@ -1,5 +1,8 @@
 include = "signoff/mgw.limits.toml"
 design = "design.json"
+# The clock audit times each of the 1,351 ports before and after the exceptions,
+# which took more than 60 minutes a mode on 92,000 cells (run 007)
+patience = 6
 
 [[mode]]
 name = "func"
