@@ -18,6 +18,13 @@ module mgw_tb;
   logic drive_mem_rst_n;
   logic drive_apb_rst_n;
 
+  // clock pins of the gateway, which follow the bench's clocks until a scan capture parks them
+  logic noc_clk_pin;
+  logic mem_clk_pin;
+  logic apb_clk_pin;
+  bit clocks_parked;
+  bit scan_capture;
+
   // resets change a little after an edge, like every other input
   assign #0.02 noc_rst_n = drive_noc_rst_n;
   assign #0.02 mem_rst_n = drive_mem_rst_n;
@@ -31,22 +38,58 @@ module mgw_tb;
     mem_clk = 1'b0;
     apb_clk = 1'b0;
     scan_clk = 1'b0;
+    noc_clk_pin = 1'b0;
+    mem_clk_pin = 1'b0;
+    apb_clk_pin = 1'b0;
+    clocks_parked = 1'b0;
+    scan_capture = 1'b0;
     void'($value$plusargs("period_ns=%f", noc_period));
   end
 
+  // a parked clock stops low; during a scan capture scan_clk clocks the bench
   initial begin
     #0.2;
-    forever #(noc_period / 2.0) noc_clk = ~noc_clk;
+    forever begin
+      #(noc_period / 2.0);
+      if (!scan_capture && (!clocks_parked || noc_clk)) begin
+        noc_clk = ~noc_clk;
+        noc_clk_pin = noc_clk;
+      end
+    end
   end
 
   initial begin
     #0.53;
-    forever #(mem_period / 2.0) mem_clk = ~mem_clk;
+    forever begin
+      #(mem_period / 2.0);
+      if (!scan_capture && (!clocks_parked || mem_clk)) begin
+        mem_clk = ~mem_clk;
+        mem_clk_pin = mem_clk;
+      end
+    end
   end
 
   initial begin
     #1.7;
-    forever #(apb_period / 2.0) apb_clk = ~apb_clk;
+    forever begin
+      #(apb_period / 2.0);
+      if (!scan_capture && (!clocks_parked || apb_clk)) begin
+        apb_clk = ~apb_clk;
+        apb_clk_pin = apb_clk;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      #5.0;
+      if (scan_capture) begin
+        scan_clk = ~scan_clk;
+        noc_clk = scan_clk;
+        mem_clk = scan_clk;
+        apb_clk = scan_clk;
+      end
+    end
   end
 
   // ports
@@ -107,9 +150,9 @@ module mgw_tb;
   end
 
   mgw dut (
-    .noc_clk(noc_clk),
-    .mem_clk(mem_clk),
-    .apb_clk(apb_clk),
+    .noc_clk(noc_clk_pin),
+    .mem_clk(mem_clk_pin),
+    .apb_clk(apb_clk_pin),
     .scan_clk(scan_clk),
     .noc_rst_n(noc_rst_n),
     .mem_rst_n(mem_rst_n),
@@ -2171,6 +2214,58 @@ module mgw_tb;
     finish_test();
   endtask
 
+  // a short read and write with scan_mode 1 and scan_en 0; the functional clocks are parked
+  // high, so a root that still passed its own clock in scan mode would stop its domain
+  task automatic scan_capture_traffic();
+    longint reads;
+    longint writes;
+    wait_quiet(20000, "traffic before the scan capture");
+    clocks_parked = 1'b1;
+    wait (!noc_clk && !mem_clk && !apb_clk);
+    #2;
+    scan_mode = 1'b1;
+    #2;
+    noc_clk_pin = 1'b1;
+    mem_clk_pin = 1'b1;
+    apb_clk_pin = 1'b1;
+    #2;
+    scan_capture = 1'b1;
+    cycles(20);
+    reads = u_axi.reads_accepted;
+    writes = u_axi.writes_accepted;
+
+    // memory and staging, clocked by scan_clk alone
+    if (!send_write(8'h09, 8'h09, axi_address(DIRECT_BASE + 4000), 2, 0, 31))
+      fail("bench: scan capture write not placed");
+    wait_quiet(2000, "a memory write in scan capture");
+    if (!send_read(8'h09, 8'h09, axi_address(DIRECT_BASE + 4000), 2))
+      fail("bench: scan capture read not placed");
+    wait_quiet(2000, "a memory read in scan capture");
+    if (!send_write(8'h0A, 8'h0A, staging_address(40), 1, 0, 31))
+      fail("bench: scan capture staging write not placed");
+    wait_quiet(2000, "a staging write in scan capture");
+    if (!send_read(8'h0A, 8'h0A, staging_address(40), 1))
+      fail("bench: scan capture staging read not placed");
+    wait_quiet(2000, "a staging read in scan capture");
+    u_apb.expect_read(REG_NODE_ID, {24'h0, GATEWAY}, 32'hFF);
+    if (u_axi.reads_accepted != reads + 1 || u_axi.writes_accepted != writes + 1)
+      fail($sformatf("scan capture: %0d AXI reads and %0d writes, expected one each", u_axi.reads_accepted - reads,
+                     u_axi.writes_accepted - writes));
+
+    // back to functional mode, with no edge at the roots
+    @(negedge scan_clk);
+    scan_capture = 1'b0;
+    #2;
+    noc_clk_pin = 1'b0;
+    mem_clk_pin = 1'b0;
+    apb_clk_pin = 1'b0;
+    #2;
+    scan_mode = 1'b0;
+    #2;
+    clocks_parked = 1'b0;
+    cycles(20);
+  endtask
+
   task automatic test_apb();
     logic [31:0] value;
     logic error;
@@ -2260,6 +2355,7 @@ module mgw_tb;
     expected_drops++;
     wait_quiet(20000, "flits after a node id change");
     apb_configure_node(GATEWAY);
+    scan_capture_traffic();
     random_traffic(20, 16);
     finish_test();
   endtask
