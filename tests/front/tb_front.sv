@@ -202,6 +202,50 @@ module tb_front;
     noc_in_valid = 1'b0;
   endtask
 
+  // input register and fifo as the wake terms see them: the type of the registered flit,
+  // then the region of every stored flit, dropped ones as zero
+  function automatic logic [2:0] region_of(input logic [3:0] flit_type);
+    case (flit_type)
+      T_RD_REQ: return 3'b001;
+      T_WR_REQ, T_WR_DATA: return 3'b010;
+      T_MV_CMD: return 3'b100;
+      default: return 3'b000;
+    endcase
+  endfunction
+
+  bit           held_valid = 1'b0;
+  logic [287:0] held_flit;
+  logic [2:0]   stored [$];
+  logic [2:0]   waiting_expected;
+  logic         write_enable_expected;
+  bit           hold_reads = 1'b0;
+
+  always @(posedge noc_clk) begin
+    logic pop;
+    if (noc_rst) begin
+      stored.delete();
+      held_valid = 1'b0;
+    end else begin
+      pop = (rd_in_valid && rd_in_ready) || (wr_in_valid && wr_in_ready) || (mv_in_valid && mv_in_ready)
+            || (stored.size() != 0 && stored[0] == 3'b000);
+      if (pop && stored.size() != 0) void'(stored.pop_front());
+      if (held_valid) stored.push_back((held_flit[DEST_HI:DEST_LO] == cfg_node_id) ? region_of(held_flit[TYPE_HI:TYPE_LO]) : 3'b000);
+      held_valid = noc_in_valid;
+      held_flit = noc_in_flit;
+    end
+    #1;
+    waiting_expected = 3'b000;
+    foreach (stored[i]) waiting_expected |= stored[i];
+    write_enable_expected = noc_rst || cfg_gate_force[REG_WRITE] || waiting_expected[1]
+                            || (held_valid && region_of(held_flit[TYPE_HI:TYPE_LO]) == 3'b010);
+    if (!noc_rst && in_waiting !== waiting_expected) begin
+      fail($sformatf("in_waiting %b with regions %b in the input fifo", in_waiting, waiting_expected));
+    end
+    if (noc_enable[REG_WRITE] !== write_enable_expected) begin
+      fail($sformatf("write gate enable %b, expected %b", noc_enable[REG_WRITE], write_enable_expected));
+    end
+  end
+
   // unit stand-ins on the hub's inbound channels
   logic [287:0] rd_seen [$];
   logic [287:0] wr_seen [$];
@@ -212,7 +256,7 @@ module tb_front;
     if (wr_in_valid && wr_in_ready) wr_seen.push_back(wr_in_flit);
     if (mv_in_valid && mv_in_ready) mv_seen.push_back(mv_in_flit);
     #1;
-    rd_in_ready = ($urandom % 3) != 0;
+    rd_in_ready = !hold_reads && ($urandom % 3) != 0;
     wr_in_ready = ($urandom % 2) != 0;
     mv_in_ready = 1'b1;
   end
@@ -471,6 +515,26 @@ module tb_front;
     apb_expect(12'h010, 32'd3, '1);
     apb_write(12'h010, 32'd0);
     apb_expect(12'h010, 32'd0, '1);
+
+    // a write request behind a stalled read keeps the write gate on, which closes once it has left
+    hold_reads = 1'b1;
+    send_flit(T_RD_REQ, NODE, 12'h020, '0);
+    send_flit(T_WR_REQ, NODE, 12'h120, '0);
+    send_flit(T_MV_CMD, NODE, 12'h006, '0);
+    repeat (6) tick();
+    if (in_waiting != 3'b111 || !noc_enable[REG_WRITE] || wr_in_valid) begin
+      fail($sformatf("write request behind a stalled read: in_waiting %b, write gate enable %b", in_waiting,
+                     noc_enable[REG_WRITE]));
+    end
+    hold_reads = 1'b0;
+    wait_credits(6, 400);
+    repeat (2) tick();
+    if (in_waiting != 3'b000 || noc_enable[REG_WRITE]) begin
+      fail($sformatf("input fifo empty: in_waiting %b, write gate enable %b", in_waiting, noc_enable[REG_WRITE]));
+    end
+    rd_seen.delete();
+    wr_seen.delete();
+    mv_seen.delete();
 
     // staging writes, a partial write and reads through the hub
     for (int n = 0; n < 16; n++) stage_write(8'(n), pattern(n), '1);
