@@ -2,6 +2,8 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 -include scripts/checks.mk
+-include tests/front/front.mk
+-include tests/write/write.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -17,7 +19,7 @@ SHIFT_SDC := constraints/mgw_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
 
 .PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow
-.PHONY: all synth floorplan place cts route eco final views signoff model test ci lec-place lec-place-bad \
+.PHONY: all synth floorplan place cts route eco final views signoff model test unit-test ci lec-place lec-place-bad \
         check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
@@ -156,6 +158,9 @@ model:
 
 test:
 
+# unit benches that see the wake terms and gate enables behind the hub and the write unit
+unit-test: front-test write-test
+
 # the checks of a landing, in five parallel lines; each sign-off run has its own folder
 ci:
 	$(MAKE) -j5 ci-bench ci-coverage ci-mutants ci-sim ci-flow
@@ -170,7 +175,7 @@ ci-mutants:
 	signoff run signoff/mgw.toml --only mutants --out build/signoff/ci-mutants
 
 ci-sim:
-	$(MAKE) xcheck test-random-start
+	$(MAKE) xcheck test-random-start unit-test
 
 ci-flow:
 	$(MAKE) place
