@@ -101,3 +101,39 @@ produce.
      - 0
      - 19,521
      - 92,636
+   * - 007
+     - final
+     - +55.9
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 19,541
+     - 92,575
+   * - sign-off of 007 (partial)
+     - sign-off
+     - +68.6
+     - 0
+     - +5.5 (shift FF)
+     - -
+     - -
+     - -
+     - -
+   * - 008
+     - final
+     - +54.2
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 19,545
+     - 92,367
+   * - sign-off of 008
+     - sign-off
+     - +64.0
+     - 0
+     - +6.1 (shift FF)
+     - -
+     - 0
+     - -
+     - -
