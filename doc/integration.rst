@@ -71,7 +71,12 @@ The three functional clocks and ``scan_clk`` enter on the south edge. Each root
 has a mux that selects ``scan_clk`` while ``scan_mode`` is 1. The partition's
 own tree starts at those muxes, and its insertion delay to flop and SRAM clock
 pins is at most 350 ps on ``noc_clk`` and ``mem_clk``. The top balances its
-clocks to the latency that the Liberty view gives.
+clocks to the latency that the Liberty view gives. Each corner's view is
+written in a session of its own, from the constraints without their port
+drivers, because a timing model counts a clock port's driving cell into every
+arc (``make views``). In shift mode ``scan_clk`` reaches the ``mem_clk`` and
+``apb_clk`` trees through balancing buffers ahead of their muxes, which keep
+the three trees' mean arrivals within half a buffer of each other.
 
 Power
 -----
