@@ -143,3 +143,23 @@ read complete, and that catches the second. The other two change only a gate
 enable, so no port shows them, and the unit benches (``make unit-test``, now
 in CI) catch them.
 
+Second whole sign-off, with the record
+--------------------------------------
+
+``signoff run signoff/mgw.toml --record --out build/signoff/whole2`` on the
+same layout of 008, at commit ``8b05856`` (the bench with the scan capture and
+the pending list without the drop rows), from 15:15 to 17:07:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1980 s
+    PASS  clocks       16 of 16 items passed, 6548 s
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=74355 core_area_um2=32978 cell_area_um2=14682 power_mw=74.742
+             period_ns=0.888 setup_slack_ns=0.064028 hold_slack_ns=0.006056 timed_endpoints=89983
+    SIGNOFF PASS mgw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack, drop and electrical figures equal those of the first run. The mutant
+check caught 28 of 30 (20 of 20 in control logic); the two survivors are the
+gate-enable mutants above. ``runs/signoff.csv`` is written by that command.
+

@@ -6,7 +6,8 @@ worst of the functional mode over SS and FF, in ps, from the flow's own
 reports unless the row names the sign-off run. Area is the standard-cell and
 macro area from ``report_design_area``, and cells are placed standard cells
 without taps, fill and decap. A dash marks a figure that the run did not
-produce.
+produce. ``signoff.csv`` holds the figures of the last whole sign-off run,
+written by ``signoff run signoff/mgw.toml --record``.
 
 .. list-table::
    :header-rows: 1
