@@ -25,3 +25,10 @@ simulate = $(SIM) sim --threads 1 --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&
 
 # $(call simulate_random_start,top,arguments,log,seed,module): the module starts from random two-state values
 simulate_random_start = $(SIM) sim --threads 1 --timescale 1ns/1ps --top $(1) --two-state=random:$(4) --two-state-module $(5) $(2) > $(3) 2>&1
+
+# every tool above must be on the path before a run starts
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(LEC); do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
