@@ -97,3 +97,9 @@ max = 12
 [[goal]]
 figure = "bench_transform_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: 54% starting utilization of the frozen netlist's cells
+# and macros, 3:2 height to width (core about 148 x 223 um, die 33,784 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 33800
