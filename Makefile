@@ -4,6 +4,9 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include tests/front/front.mk
 -include tests/write/write.mk
+-include tests/read/read.mk
+-include tests/mover/mover.mk
+-include tests/infra/infra.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -158,8 +161,8 @@ model:
 
 test:
 
-# unit benches that see the wake terms and gate enables behind the hub and the write unit
-unit-test: front-test write-test
+# unit benches
+unit-test: front-test write-test read-test mover-test infra-test
 
 # the checks of a landing, in five parallel lines; each sign-off run has its own folder
 ci:

@@ -4,9 +4,12 @@ MOVER_BUILD := build/mover
 .PHONY: mover-test mover-lint
 
 mover-test:
-	verilator --binary --timing -j 2 -Wno-fatal -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module mover_tb -Mdir $(MOVER_BUILD)/obj $(MOVER_RTL) tests/mover/mover_tb.sv
-	$(MOVER_BUILD)/obj/Vmover_tb | tee $(MOVER_BUILD)/mover-test.log
-	grep -q '^MOVER PASS' $(MOVER_BUILD)/mover-test.log
+	mkdir -p $(MOVER_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  --top-module mover_tb -Mdir $(MOVER_BUILD)/obj $(MOVER_RTL) tests/mover/mover_tb.sv \
+	  > $(MOVER_BUILD)/build.log 2>&1 || (tail -30 $(MOVER_BUILD)/build.log; false)
+	timeout 300 $(MOVER_BUILD)/obj/Vmover_tb | tee $(MOVER_BUILD)/mover-test.log
+	grep -q '^PASS mover_tb' $(MOVER_BUILD)/mover-test.log
 
 mover-lint:
 	verilator --lint-only -Wall --top-module mgw_mover $(MOVER_RTL)

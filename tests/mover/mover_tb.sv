@@ -158,11 +158,15 @@ module mover_tb;
   logic [2:0]  done_status [$];
   logic [2:0]  write_status = 3'd0;
   int          records_closed = 0;
+  int          first_write = -1;
+  int          last_write = 0;
 
   always @(posedge clk) begin
     mv_wr_ready <= ($urandom_range(99) >= stall_percent);
     wr_mv_done <= 1'b0;
     if (mv_wr_valid && mv_wr_ready) begin
+      if (first_write < 0) first_write = cycle;
+      last_write = cycle;
       if (record_size == 0) begin
         record_first = mv_wr_addr;
         record_staging = mv_wr_staging;
@@ -358,6 +362,7 @@ module mover_tb;
 
   logic [255:0] expected [logic [39:0]];
   bit           expected_staging [logic [39:0]];
+  logic [31:0]  expected_strb [logic [39:0]];
 
   task automatic expect_descriptor(input descriptor_t d);
     logic [39:0] from [$];
@@ -374,6 +379,7 @@ module mover_tb;
     int outputs;
     expected.delete();
     expected_staging.delete();
+    expected_strb.delete();
     source_staging = in_staging(d.source);
     destination_staging = !d.to_node && in_staging(d.destination);
     scale_staging = !d.to_node && in_staging(d.scale);
@@ -391,6 +397,7 @@ module mover_tb;
       for (int g = 0; g < from.size(); g++) begin
         expected[target(to[g], destination_staging)] = source_granule(from[g], source_staging);
         expected_staging[target(to[g], destination_staging)] = destination_staging;
+        expected_strb[target(to[g], destination_staging)] = '1;
       end
     end else begin
       outputs = from.size() / 2;
@@ -399,10 +406,12 @@ module mover_tb;
         transform_pair(source_granule(from[2*j], source_staging), source_granule(from[2*j+1], source_staging), data, scale);
         expected[target(destination_base + 40'(32 * j), destination_staging)] = data;
         expected_staging[target(destination_base + 40'(32 * j), destination_staging)] = destination_staging;
+        expected_strb[target(destination_base + 40'(32 * j), destination_staging)] = '1;
         scale_granule[8*(j % 32) +: 8] = scale;
         if (j % 32 == 31 || j == outputs - 1) begin
           expected[target(scale_base + 40'(j / 32 * 32), scale_staging)] = scale_granule;
           expected_staging[target(scale_base + 40'(j / 32 * 32), scale_staging)] = scale_staging;
+          expected_strb[target(scale_base + 40'(j / 32 * 32), scale_staging)] = {32{1'b1}} >> (31 - j % 32);
           scale_granule = '0;
         end
       end
@@ -461,6 +470,8 @@ module mover_tb;
         fail($sformatf("%s: granule %h is %h, expected %h", name, a, written[a], expected[a]));
       end else if (written_staging[a] != expected_staging[a]) begin
         fail($sformatf("%s: granule %h written with mv_wr_staging %0d", name, a, written_staging[a]));
+      end else if (written_strb[a] != expected_strb[a]) begin
+        fail($sformatf("%s: granule %h written with strobes %h, expected %h", name, a, written_strb[a], expected_strb[a]));
       end
     end
     if (written.size() != expected.size()) fail($sformatf("%s: %0d granules written, %0d expected", name, written.size(), expected.size()));
@@ -513,8 +524,7 @@ module mover_tb;
   endfunction
 
   descriptor_t d;
-  int throughput_start;
-  int granules;
+  real copy_rate;
 
   initial begin
     for (int i = 0; i < 256; i++) begin
@@ -524,11 +534,13 @@ module mover_tb;
     rst <= 1'b0;
     repeat (2) @(posedge clk);
 
-    // long contiguous copy, also timed
+    // long contiguous copy, timed from its first write to its last
     d = plain(4'd1, 40'h00_0000_1F00, 40'h00_0040_0020, 300);
-    granules = 300;
-    throughput_start = cycle;
+    first_write = -1;
     run_case("copy", d, 3'd0);
+    copy_rate = 300.0 / real'(last_write - first_write + 1);
+    $display("FIGURE mover_copy_granules_per_cycle %0.3f", copy_rate);
+    if (copy_rate < 0.98) fail("copy below 0.98 granule per cycle");
 
     // strided walk over three dimensions, through an aperture
     d = plain(4'd2, 40'h82_0000_0100, 40'h00_0001_0060, 3);
@@ -712,14 +724,14 @@ module mover_tb;
     d = plain(4'd2, 40'h00_0000_2000, 40'h00_000B_0000, 20);
     run_case("after reset", d, 3'd0);
 
-    if (errors == 0) $display("MOVER PASS");
-    else $display("MOVER FAIL (%0d errors)", errors);
+    if (errors == 0) $display("PASS mover_tb");
+    else $display("FAIL mover_tb %0d errors", errors);
     $finish;
   end
 
   initial begin
     #200us;
-    $display("MOVER FAIL (watchdog)");
+    $display("FAIL mover_tb watchdog");
     $finish;
   end
 

@@ -7,7 +7,7 @@ READ_SOURCES = rtl/mgw_pkg.sv rtl/mgw_sync.sv rtl/mgw_reset_sync.sv rtl/mgw_rese
 .PHONY: read-test
 read-test:
 	mkdir -p $(READ_BUILD)
-	verilator --binary --timing -j 2 --timescale 1ps/1ps --top-module tb_read -Mdir $(READ_BUILD)/obj \
-	  $(READ_SOURCES) > $(READ_BUILD)/build.log 2>&1 || (tail -30 $(READ_BUILD)/build.log; false)
-	$(READ_BUILD)/obj/Vtb_read | tee $(READ_BUILD)/read.log
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ps/1ps --top-module tb_read \
+	  -Mdir $(READ_BUILD)/obj $(READ_SOURCES) > $(READ_BUILD)/build.log 2>&1 || (tail -30 $(READ_BUILD)/build.log; false)
+	timeout 300 $(READ_BUILD)/obj/Vtb_read | tee $(READ_BUILD)/read.log
 	grep -q '^PASS tb_read' $(READ_BUILD)/read.log
