@@ -1,3 +1,5 @@
+FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
@@ -8,7 +10,6 @@ include tools/tools.mk
 -include tests/mover/mover.mk
 -include tests/infra/infra.mk
 
-FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export BUILD := build/mgw
 export PNR_THREADS
@@ -22,7 +23,7 @@ SHIFT_SDC := constraints/mgw_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
 
 .PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow
-.PHONY: all synth floorplan place cts route eco final views signoff model test unit-test ci lec-place lec-place-bad \
+.PHONY: all synth floorplan place cts route eco final picture views signoff model test unit-test ci lec-place lec-place-bad \
         check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
@@ -95,18 +96,25 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/eco.sum
 	  $(call pnr,flow/eco.tcl,$(BUILD)/logs/5_4_eco.log)
 eco: $(BUILD)/5_4_eco.odb
 
-# fill, sign-off DEF and netlist, GDS merged in KLayout, layout picture
-$(eval $(call inputs,final,$(BUILD)/5_4_eco.odb $(FLOW_COMMON) flow/final.tcl flow/merge_gds.py flow/picture.tcl))
+# fill, sign-off DEF and netlist, GDS merged in KLayout
+$(eval $(call inputs,final,$(BUILD)/5_4_eco.odb $(FLOW_COMMON) flow/final.tcl flow/merge_gds.py))
 $(BUILD)/6_final.odb: $(BUILD)/final.sum
 	@echo "final"
 	$(call pnr,flow/final.tcl,$(BUILD)/logs/6_final.log)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py \
 	  -rd def_path=$(BUILD)/6_final.def -rd out=$(BUILD)/6_final.gds -rd platform=$(PLATFORM_DIR) \
 	  > $(BUILD)/logs/6_merge.log 2>&1
+$(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+# layout pictures: regions, placement density and the clock tree by region
+$(eval $(call inputs,picture,$(BUILD)/6_final.def flow/picture.tcl flow/picture.py))
+$(BUILD)/6_final.png: $(BUILD)/picture.sum
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$(BUILD)/6_final.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/6_picture.log 2>&1
-$(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.png: $(BUILD)/6_final.odb
-final: $(BUILD)/6_final.odb
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/6_picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/logs/6_picture.log; exit 1; }
+$(BUILD)/6_final_density.png $(BUILD)/6_final_clock_regions.png: $(BUILD)/6_final.png
+picture: $(BUILD)/6_final.png
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
 
 # hand-off views, one session per corner
 $(eval $(call inputs,views,$(BUILD)/6_final.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/views.tcl))
