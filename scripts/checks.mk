@@ -11,7 +11,7 @@ CHECK_PYTHON = timeout 7200 $(PYTHON)
 
 .PHONY: checks checks-bad check-clock-tree check-slvt-share check-gates check-scan-shift check-idle-power \
         check-clock-tree-bad check-slvt-share-bad check-gates-bad check-scan-shift-bad check-idle-power-bad \
-        checks-unreadable
+        checks-unreadable cell-table cell-table-bad
 
 checks: check-clock-tree check-slvt-share check-gates check-scan-shift check-idle-power
 
@@ -93,3 +93,14 @@ checks-unreadable:
 	    --netlist $$netlist --sdc $(FUNC_SDC) --folder $(CHECKS)/cases/idle_power_unreadable \
 	    --cells $(CHECK_CELLS),) || exit 1; \
 	done
+
+# cells by unit and by flow step, for the plan's outline
+cell-table:
+	$(PYTHON) scripts/cell_table.py $(BUILD)/1_synth.v $(BUILD)/6_final.v --def $(BUILD)/6_final.def --out doc/cell_table.rst
+
+cell-table-bad:
+	@mkdir -p $(CHECKS)/cases
+	@if $(PYTHON) scripts/cell_table.py tests/cases/checks_unparsable.v $(BUILD)/6_final.v --def $(BUILD)/6_final.def \
+	  --out $(CHECKS)/cases/cell_table.rst 2> $(CHECKS)/cases/cell_table.log; then \
+	  echo "cell_table did not fail on checks_unparsable.v"; exit 1; fi
+	@echo "cell_table fails on checks_unparsable.v: $$(cat $(CHECKS)/cases/cell_table.log)"
