@@ -11,9 +11,9 @@ CHECK_PYTHON = timeout 7200 $(PYTHON)
 
 .PHONY: checks checks-bad check-clock-tree check-slvt-share check-gates check-scan-shift check-idle-power \
         check-clock-tree-bad check-slvt-share-bad check-gates-bad check-scan-shift-bad check-idle-power-bad \
-        checks-unreadable cell-table cell-table-bad
+        checks-unreadable cell-table cell-table-bad check-hold-inside check-hold-inside-bad
 
-checks: check-clock-tree check-slvt-share check-gates check-scan-shift check-idle-power
+checks: check-clock-tree check-slvt-share check-gates check-scan-shift check-idle-power check-hold-inside
 
 # $(call judge,check,command): passes only on exit status 0 with the check's PASS line
 judge = mkdir -p $(CHECKS); $(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
@@ -37,6 +37,11 @@ check-slvt-share:
 check-gates:
 	@$(call judge,gates,CHECK_DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/gates.tcl)
 
+# hold between registers at FF in each mode, from the timing facts of a sign-off run
+SIGNOFF_RUN ?= build/signoff/mgw
+check-hold-inside:
+	@$(call judge,hold_inside,$(CHECK_PYTHON) scripts/hold_inside.py --run $(SIGNOFF_RUN))
+
 # simulations of the netlist
 check-scan-shift:
 	@$(call judge,scan_shift,$(CHECK_PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) \
@@ -49,7 +54,7 @@ check-idle-power:
 
 # each check fails on its bad case, and on an input that is missing or cannot be parsed
 checks-bad: check-clock-tree-bad check-slvt-share-bad check-gates-bad check-scan-shift-bad check-idle-power-bad \
-            checks-unreadable
+            check-hold-inside-bad checks-unreadable
 
 check-clock-tree-bad:
 	@$(call refuse,clock_tree,checks_clock_tree_detour,CHECK_CASE=tests/cases/checks_clock_tree_detour.tcl \
@@ -69,6 +74,10 @@ check-scan-shift-bad:
 	  > $(CHECKS)/cases/scan_cut_build.log 2>&1 || { tail -5 $(CHECKS)/cases/scan_cut_build.log; exit 1; }
 	@$(call refuse,scan_shift,checks_scan_shift_cut,$(CHECK_PYTHON) scripts/scan_shift.py \
 	  --netlist $(CHECKS)/cases/scan_cut.v --folder $(CHECKS)/cases/scan_shift --cells $(CHECK_CELLS),does not reach scan_out on chain 5$$)
+
+check-hold-inside-bad:
+	@$(call refuse,hold_inside,hold_inside_short,$(CHECK_PYTHON) scripts/hold_inside.py --run tests/cases/hold_inside_short,func 4.2 ps)
+	@$(call refuse,hold_inside,hold_inside_absent,$(CHECK_PYTHON) scripts/hold_inside.py --run $(CHECKS)/absent,is missing)
 
 check-idle-power-bad:
 	@mkdir -p $(CHECKS)/cases
