@@ -23,7 +23,7 @@ SHIFT_SDC := constraints/mgw_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
 
 .PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow
-.PHONY: all synth floorplan place cts route eco final picture views signoff model test unit-test ci lec-place lec-place-bad \
+.PHONY: all synth floorplan place cts hold-buffers route eco final picture views signoff signoff-run model test unit-test ci lec-place lec-place-bad \
         check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
@@ -59,7 +59,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sum
 floorplan: $(BUILD)/2_floorplan.odb
 
 # global placement, scan stitch, detailed placement
-$(eval $(call inputs,place,$(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl))
+$(eval $(call inputs,place,$(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_common.tcl))
 $(BUILD)/3_place.odb: $(BUILD)/place.sum
 	@echo "placement"
 	@start=$$(date +%s); \
@@ -69,11 +69,18 @@ $(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb
 place: $(BUILD)/3_place.odb
 
 # clock tree
-$(eval $(call inputs,cts,$(BUILD)/3_place.odb $(FLOW_COMMON) flow/cts.tcl))
+$(eval $(call inputs,cts,$(BUILD)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/scan_restitch.tcl flow/scan_common.tcl))
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sum
 	@echo "clock tree"
 	$(call pnr,flow/cts.tcl,$(BUILD)/logs/4_cts.log)
+$(BUILD)/4_cts.def: $(BUILD)/4_cts.odb
 cts: $(BUILD)/4_cts.odb
+
+# hold buffers of the clock tree stage by the kind of pin that they drive
+hold-buffers: $(BUILD)/4_cts.def
+	HOLD_DEF=$(BUILD)/4_cts.def openroad -no_init -no_splash -exit scripts/hold_buffers.tcl > $(BUILD)/logs/hold_buffers.log 2>&1 \
+	  || { tail -5 $(BUILD)/logs/hold_buffers.log; exit 1; }
+	@sed -n '/^hold buffers in/,$$p' $(BUILD)/logs/hold_buffers.log
 
 # routing
 $(eval $(call inputs,route,$(BUILD)/4_cts.odb $(FLOW_COMMON) flow/route.tcl))
@@ -158,12 +165,17 @@ check-floorplan-bad: $(BUILD)/3_place.def
 	done
 	@echo "check_floorplan caught every fault of tests/cases/floorplan_bad.tcl"
 
+# the whole sign-off runs beside the layout checks; the hold check reads its timing
+SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final views
 	$(MAKE) lec-place check-floorplan
-	signoff run signoff/mgw.toml
-	$(MAKE) checks checks-bad
+	$(MAKE) -k -j3 signoff-run checks-layout checks-bad
+	$(MAKE) check-hold-inside
+
+signoff-run:
+	signoff run signoff/mgw.toml $(SIGNOFF_ARGS)
 
 model:
 

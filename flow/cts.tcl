@@ -39,11 +39,20 @@ proc driver_of {net} {
   return NULL
 }
 
-# tree in LVT buffers
+# tree in SLVT
+# The latest sinks lie at the north edge, about 220 um from the gates at the south
+# edge. With LVT buffers, muxes and gates the tree reached 352 ps there on sign-off's
+# extraction (run 008), against the limit of 350; in SLVT it reaches about 290 ps
+# (run 009). The tree adds about 700 cells to the SLVT share.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(noc|mem|apb)_mux\.u_mux$} [$inst getName]]} { $inst swapMaster [$db findMaster AO22x2_ASAP7_75t_SL] }
+  if {[regexp {^u_[a-z_]+_gate\.u_icg$} [$inst getName]]} { $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL] }
+}
+
 # A slew aim of 50 ps at SS keeps each level lightly loaded, which gives a shorter
 # tree than fewer levels near the 60 ps limit at typical.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_buffers \
   -max_skew 45 -max_slew 50
 
 # The tree builder buffers the port ahead of each root mux, although the mux sits at
@@ -90,6 +99,9 @@ proc leaf_nets {net} {
 
 # Each macro clock pin loads a leaf with 25 fF and sits up to 30 um from it, so it
 # gets a buffer of its own beside its pin, driven from the level above that leaf.
+# A BUFx6f took 63 ps into the pin and made the staging macros the latest sinks
+# (run 008); a BUFx12f brings them level with the registers. Taken from two levels
+# above, the added wire load made the registers behind those levels later (run 009).
 set index 0
 foreach pair $macro_clocks {
   lassign $pair iterm net
@@ -109,7 +121,7 @@ foreach pair $macro_clocks {
   }
   if {$best eq "NULL"} { error "no leaf of [$net getName] for [[$iterm getInst] getName]" }
   set parent [[[$best getInst] findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] clkbuf_macro_$index]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] clkbuf_macro_$index]
   set leaf [odb::dbNet_create $block clknet_macro_$index]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $parent
@@ -155,7 +167,7 @@ proc mean_scan_arrival {pins} {
   return [expr {$total / $count}]
 }
 
-set balance_buffer BUFx4_ASAP7_75t_L
+set balance_buffer BUFx4_ASAP7_75t_SL
 set balance_index 0
 estimate_parasitics -placement
 set noc_mean [mean_scan_arrival [dict get $domain_pins noc]]
@@ -196,6 +208,9 @@ unset_case_analysis [get_ports scan_mode]
 delete_clock [get_clocks scan_clk]
 global_connect
 detailed_placement
+
+# scan chains by clock leaf
+source flow/scan_restitch.tcl
 
 # constraints again, against the built tree
 set ::clock_tree_built 1

@@ -1,102 +1,12 @@
 # scan chains, stitched by location after the first global placement
-set domain_of_net {}
-proc flop_domain {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  set key [$net getName]
-  if {![dict exists $::domain_of_net $key]} {
-    dict set ::domain_of_net $key [clock_domain [$inst findITerm CLK]]
-  }
-  dict get $::domain_of_net $key
-}
+source flow/scan_common.tcl
 
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
-}
-foreach inst $flops {
-  dict set domain_of_inst [$inst getName] [flop_domain $inst]
-}
-
-# drivers of a pin's net, through up to three levels of logic
-proc fan_in {iterm depth} {
-  set found {}
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { return {} }
-  foreach bterm [$net getBTerms] { lappend found [list port [$bterm getName]] }
-  foreach driver [$net getITerms] {
-    if {![$driver isOutputSignal]} continue
-    set inst [$driver getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lappend found [list flop [$inst getName]]
-    } elseif {$depth > 0} {
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} { lappend found {*}[fan_in $input [expr {$depth - 1}]] }
-      }
-    }
-  }
-  return $found
-}
-
-# A first synchronizer stage keeps its own second stage as its follower in the chain,
-# so that no chain ends on it and its output feeds no other flop.
-set follower {}
-foreach inst $flops {
-  set domain [dict get $domain_of_inst [$inst getName]]
-  set foreign 0
-  foreach source [fan_in [$inst findITerm D] 3] {
-    lassign $source kind name
-    if {$kind eq "port" && [string match *_rst_n $name]} { set foreign 1 }
-    if {$kind eq "flop" && [dict get $domain_of_inst $name] ne $domain} { set foreign 1 }
-  }
-  if {!$foreign} continue
-  set readers {}
-  set nets [list [[$inst findITerm QN] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach reader [$net getITerms] {
-      set other [$reader getInst]
-      set type [[$other getMaster] getName]
-      if {[[$reader getMTerm] getName] eq "D" && [string match SDFH* $type] && [dict get $domain_of_inst [$other getName]] eq $domain} { lappend readers $other }
-      if {[$reader isInputSignal] && [regexp {^(INV|BUF)} $type]} {
-        foreach output [$other getITerms] {
-          if {[$output isOutputSignal]} { lappend nets [$output getNet] }
-        }
-      }
-    }
-  }
-  if {[llength $readers] == 1} { dict set follower [$inst getName] [lindex $readers 0] }
-}
-
-# units of one flop, or a first stage with its follower
-set taken {}
-dict for {first second} $follower { dict set taken [$second getName] 1 }
-set units {}
-foreach inst $flops {
-  if {[dict exists $taken [$inst getName]] && ![dict exists $follower [$inst getName]]} continue
-  set unit [list $inst]
-  if {[dict exists $follower [$inst getName]]} {
-    set second [dict get $follower [$inst getName]]
-    if {[dict exists $follower [$second getName]]} { dict unset follower [$second getName] }
-    lappend unit $second
-  }
-  lassign [$inst getLocation] x y
-  dict lappend units [dict get $domain_of_inst [$inst getName]] [list $x $y $unit]
-}
-
-# chains per domain in proportion to its flops
+set flops [scan_flops $block]
+set domain_of_inst [scan_domains $flops]
+set follower [scan_followers $flops $domain_of_inst]
+set units [scan_units $flops $domain_of_inst $follower]
 set total [llength $flops]
-set chains_of {}
-set left $scan_chains
-set domains [lsort -command {apply {{a b} {expr {[llength [dict get $::units $b]] - [llength [dict get $::units $a]]}}}} [dict keys $units]]
-foreach domain [lreverse $domains] {
-  set count 0
-  foreach unit [dict get $units $domain] { incr count [llength [lindex $unit 2]] }
-  set share [expr {max(1, int(round(double($scan_chains) * $count / $total)))}]
-  if {$domain eq [lindex $domains 0]} { set share $left }
-  dict set chains_of $domain $share
-  incr left -$share
-}
+set chains_of [scan_chain_counts $units $total $scan_chains]
 
 # each domain is cut into strips of equal flop count from west to east; each chain
 # runs north along the west half of its strip and back south along the east half
@@ -113,26 +23,8 @@ foreach domain [lsort [dict keys $units]] {
                       [lsort -integer -decreasing -index 1 [lrange $part $half end]]]
     set chain {}
     foreach unit $order { lappend chain {*}[lindex $unit 2] }
-
-    set scan_in [$block findBTerm "scan_in\[$index\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$index\]"]
-      $scan_in connect $previous
-    }
-    foreach inst $chain {
-      set si [$inst findITerm SI]
-      if {[$si getNet] ne "NULL"} { $si disconnect }
-      $si connect $previous
-      set previous [[$inst findITerm QN] getNet]
-    }
-
-    set scan_out [$block findBTerm "scan_out\[$index\]"]
-    set old [$scan_out getNet]
-    if {$old ne "NULL"} { $scan_out disconnect }
-    $scan_out connect $previous
-    puts $report "chain $index domain $domain length [llength $chain] first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
-    foreach inst $chain { puts $report "  [$inst getName]" }
+    stitch_chain $block $index $chain
+    report_chain $report $index $domain $chain
     incr index
   }
 }
