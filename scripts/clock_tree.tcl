@@ -80,16 +80,8 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  # the extractor keeps its result in the database, and the timer sees it only through a SPEF
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set folder build/checks
-  if {[info exists ::env(CHECK_FOLDER)] && $::env(CHECK_FOLDER) ne ""} { set folder $::env(CHECK_FOLDER) }
-  file mkdir $folder
-  set spef $folder/clock_tree.spef
-  write_spef $spef
-  read_spef $spef
-  set parasitics "extracted from the routed wires"
+  source scripts/extract.tcl
+  set parasitics "extracted from the routed wires with the kit's via resistances"
 } else {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
