@@ -91,7 +91,7 @@ route: $(BUILD)/5_route.odb
 
 # repair on the extracted routed wires, touched nets routed again: port buffers,
 # limits and hold in the functional mode, hold in shift mode, then the functional
-# mode once more
+# mode once more with a setup margin
 $(eval $(call inputs,eco,$(BUILD)/5_route.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl))
 $(BUILD)/5_4_eco.odb: $(BUILD)/eco.sum
 	@echo "eco"
@@ -99,7 +99,7 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/eco.sum
 	  $(call pnr,flow/eco.tcl,$(BUILD)/logs/5_2_eco.log)
 	ECO_INPUT=5_2_eco.odb ECO_OUTPUT=5_3_eco.odb ECO_SDC=$(SHIFT_SDC) ECO_PORTS=0 ECO_HOLD_MARGIN=15 \
 	  $(call pnr,flow/eco.tcl,$(BUILD)/logs/5_3_eco.log)
-	ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco.odb ECO_SDC=$(FUNC_SDC) ECO_PORTS=0 ECO_HOLD_MARGIN=15 \
+	ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco.odb ECO_SDC=$(FUNC_SDC) ECO_PORTS=0 ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=20 \
 	  $(call pnr,flow/eco.tcl,$(BUILD)/logs/5_4_eco.log)
 eco: $(BUILD)/5_4_eco.odb
 

@@ -50,11 +50,14 @@ foreach net [$block getNets] {
 }
 
 # repair, routed again only where it changed a net
-# Setup is repaired only where it fails, since a repair of a met design resizes
-# thousands of cells and sends their nets back to the router.
+# Setup is repaired only below the round's margin, since a repair of a met design
+# resizes thousands of cells and sends their nets back to the router. The last
+# round keeps a margin for the difference between this extraction and sign-off's.
+set setup_margin 0.0
+if {[info exists ::env(ECO_SETUP_MARGIN)]} { set setup_margin $::env(ECO_SETUP_MARGIN) }
 global_route -start_incremental
-if {[worst_slack -max] < 0} {
-  repair_timing -setup
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
 }
 
 # port buffers and electrical limits, in the first round
