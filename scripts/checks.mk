@@ -9,11 +9,14 @@ CHECK_CELLS := $(CHECKS)/cells
 CHECK_OPENROAD = timeout 1800 openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_PYTHON = timeout 7200 $(PYTHON)
 
-.PHONY: checks checks-bad check-clock-tree check-slvt-share check-gates check-scan-shift check-idle-power \
+.PHONY: checks checks-layout checks-bad check-clock-tree check-slvt-share check-gates check-scan-shift check-idle-power \
         check-clock-tree-bad check-slvt-share-bad check-gates-bad check-scan-shift-bad check-idle-power-bad \
         checks-unreadable cell-table cell-table-bad check-hold-inside check-hold-inside-bad
 
-checks: check-clock-tree check-slvt-share check-gates check-scan-shift check-idle-power check-hold-inside
+checks: checks-layout check-hold-inside
+
+# the checks that need the layout and netlist alone
+checks-layout: check-clock-tree check-slvt-share check-gates check-scan-shift check-idle-power
 
 # $(call judge,check,command): passes only on exit status 0 with the check's PASS line
 judge = mkdir -p $(CHECKS); $(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
