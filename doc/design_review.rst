@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it.
-A second review of the plan added the cases S1 to S5. Each row gives the
+A second review of the plan added the cases S1 to S5, and a review of the
+first signed-off layout (run 008) added C1 to C9. Each row gives the
 failing case, its severity, the fix now in the specification or the reason for
 none, and the test or run that covers it.
 
@@ -138,3 +139,64 @@ none, and the test or run that covers it.
      - A descriptor's first read waits for the previous descriptor's last
        write, and each ``MV_DONE`` follows its own last write.
      - ``random`` seeds (a dependent pair each) and ``transform``
+   * - C1
+     - The ``noc_clk`` insertion delay read 245.0, 346.5 and 350.1 ps on one
+       tree, depending on the extraction, and 346.1 ps against 350 on run
+       008. Extracted as sign-off extracts, 008 reads 353.3 ps.
+     - high
+     - One method, in the plan: the PDK's via resistances on the DEF's cuts
+       (the check took them as shorts), late arrival at SS with 5% OCV. The
+       tree, root muxes and gates are SLVT, and each macro clock pin has a
+       BUFx12f.
+     - ``make check-clock-tree``, ``runs/009``, ``runs/010``
+   * - C2
+     - The tree stage added 7,712 hold buffers, 3,792 of them on scan inputs,
+       because chain neighbours sat on different leaves.
+     - medium
+     - The chains are re-stitched by clock leaf after the tree: 2,906 hold
+       buffers, 17 on scan inputs.
+     - ``make hold-buffers``, scan-shift check, ``runs/009``
+   * - C3
+     - The plan derived the outline from the sheet's 50,000 cells, while the
+       netlist had 74,355.
+     - low
+     - The plan derives the outline from the synthesized cells by unit; the
+       sheet's figure stays as the estimate.
+     - ``make cell-table``, the ``die_area_um2`` goal in sign-off
+   * - C4
+     - An inverted bit of the hub's waiting terms and a stuck write pending
+       flag survive the top-level bench: each changes only a gate enable that
+       no port shows.
+     - low
+     - None in the design. The bench may not reach inside the design, so the
+       two stay listed survivors; the front and write unit benches catch
+       both.
+     - ``make unit-test``, README
+   * - C5
+     - The read, mover and infrastructure unit benches were never run.
+     - medium
+     - All five unit benches run in ``make unit-test`` and CI.
+     - ``make unit-test``
+   * - C6
+     - ``make signoff`` had never run end to end from an empty build folder.
+     - medium
+     - Run on a fresh clone with the thread count pinned.
+     - ``runs/010``
+   * - C7
+     - Sign-off's worst hold is +6.1 ps at a port, and a flat top reads hold
+       inside a block a few ps worse than the block alone.
+     - medium
+     - At least 10 ps between registers at FF in each mode, from the ECO's
+       15 ps hold margin.
+     - ``make check-hold-inside``, ``runs/010``
+   * - C8
+     - The layout picture showed only signal wires.
+     - low
+     - Macros filled, cells by clock region, straps faint, no signal wires;
+       density and clock-region pictures in the run record.
+     - ``make picture``
+   * - C9
+     - ``.ci/run`` named the synthesis, layout and equivalence tools.
+     - low
+     - The presence check is ``make tools-present`` in the tools include.
+     - CI

@@ -194,11 +194,27 @@ is enabled for the next edge by any of these terms:
 A stopped region holds its outputs, so ungated logic may read them.
 
 The three root muxes and the six gates are fixed on the first rows at the
-middle of the south edge before placement. In the layout the muxes are LVT
-cells and the gates are swapped from the wrapper's ``ICGx1`` RVT cell to
-``ICGx4`` LVT for drive. The tree uses LVT buffers, and each SRAM clock pin is
-driven by its own buffer beside the pin, since a 25 fF macro pin at the end of
-a shared leaf arrived last and broke the insertion limit (run 003).
+middle of the south edge before placement. The gates are swapped from the
+wrapper's ``ICGx1`` RVT cell to ``ICGx4`` for drive. The latest sinks lie at
+the north edge, about 220 um from the gates, so the clock tree stage takes the
+muxes, the gates and every tree buffer to SLVT: with LVT cells the staging
+macros' clock pins reached 353 ps after the edge (run 008), and in SLVT the
+latest pin is reached after about 285 ps (run 009). Each SRAM clock pin is
+driven by its own BUFx12f beside the pin, taken from the level above the
+nearest leaf, since a 25 fF macro pin at the end of a shared leaf arrived last
+(run 003). After the tree, the scan chains are re-stitched so that the flops
+of one leaf follow each other, which removes the hold buffers that chain hops
+between leaves needed (run 009).
+
+Insertion delay is measured on the routed layout as sign-off times it. The
+parasitics are extracted from the final DEF with the PDK's extraction rules
+and via resistances, which gives the same SPEF as sign-off's, and the latency
+of a sink is its late arrival of the rising edge at SS with 5% OCV, from the
+edge at the clock port. The limit applies to the latest flop or SRAM clock
+pin of each domain, and skew is the spread of the late arrivals.
+``scripts/clock_tree.tcl`` (``make check-clock-tree``) makes this measurement.
+Sign-off's own clock report lists register clock pins only, at about the mean
+of the early and late arrivals, so it reads some 20 ps earlier (runs/009).
 
 Resets
 ~~~~~~
