@@ -110,3 +110,44 @@ sources.VSS = [["M7", 143.480, 15.000], ["M7", 143.480, 35.000], ["M7", 143.480,
 synth = "build/mgw/1_synth.v"
 def = "build/mgw/6_final.def"
 gds = "build/mgw/6_final.gds"
+
+# hand-off views: the small text views are committed in views/, and make views writes them
+# afresh into the build (make views-update copies them over)
+[vars]
+views = "build/mgw/views"
+
+[[rebuilt]]
+committed = "views/mgw_func.sdc"
+built = "$views/mgw_func.sdc"
+
+[[rebuilt]]
+committed = "views/mgw_shift.sdc"
+built = "$views/mgw_shift.sdc"
+
+[[rebuilt]]
+committed = "views/mgw.lef"
+built = "$views/mgw.lef"
+
+[[rebuilt]]
+committed = "views/mgw_func_ss.lib"
+built = "$views/mgw_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/mgw_func_tt.lib"
+built = "$views/mgw_func_tt.lib"
+
+[[rebuilt]]
+committed = "views/mgw_func_ff.lib"
+built = "$views/mgw_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/mgw_shift_ss.lib"
+built = "$views/mgw_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/mgw_shift_ff.lib"
+built = "$views/mgw_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/mgw_clock_tree.rpt"
+built = "$views/mgw_clock_tree.rpt"
