@@ -63,10 +63,16 @@ than the late arrival and leaves the macros out.
 
 The 245.0 ps that run 005 recorded before its ECO rounds could not be
 reproduced. The same script on 008's routed DEF before the ECO rounds gives
-346.2 ps, and that DEF of 005 was not kept, so the figure is withdrawn. The
-estimate after placement came within 4 ps of the extracted tree on 008. The
-150 ps by which the estimate of 003 ran late came with the macro clock pins
-on shared leaves, which run 003 then changed. It was not traced further.
+346.2 ps, and that DEF of 005 was not kept, so the figure is withdrawn.
+
+The placement estimates depend on the estimator. The layout tool's estimate
+in the tree stage's report read 008 within 4 ps of the extracted tree. The
+project check's own estimate (OpenROAD, every clock wire at M5's resistance and
+capacitance) read the tree of run 010 at 320.4 ps against 282.1 ps extracted,
+38 ps late. The 150 ps by which that estimate ran late on run 003 came on a
+tree whose macro clock pins hung on shared leaves, which run 003 then changed.
+That tree is gone, and the gap was not reproduced or traced further. Trees are
+therefore judged on the global routes or extracted, never on the estimate.
 
 Tree
 ----
