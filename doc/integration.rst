@@ -1,10 +1,100 @@
 Integration notes
 =================
 
-``mgw`` is delivered as one hardened partition with its routed database, GDS,
-LEF, a Liberty timing view per corner, the netlist, SPEF and the SDC of both
-modes. The partition's own sign-off is flat, since it has one level. These notes
-list what the partition assumes of its neighbours and of the top.
+``mgw`` is delivered as one hardened partition of 150.39 x 224.64 um with its
+routed database, GDS, abstract LEF, timing models, netlist, SPEF and the SDC of
+both modes, all written by ``make views`` from the signed-off layout. The
+partition's own sign-off is flat, since it has one level. Figures in these
+notes come from the clean build of run 010 (``runs/010-clean-build.rst``)
+unless a row names another run.
+
+Views
+-----
+
+The small text views are committed in ``views/``. Sign-off's ``rebuilt`` check
+proves each equal to a fresh ``make views``. The others are built into
+``build/mgw/views/`` and are listed with their SHA-256 sums in the release
+record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``mgw.lef``
+     - abstract: die outline, every signal pin on its side and layer as placed,
+       VDD and VSS as pins on the M7 straps, M1 to M7 obstructed over the die,
+       M8 and M9 free
+   * - ``mgw_func_ss.lib``, ``mgw_func_tt.lib``, ``mgw_func_ff.lib``
+     - timing models of the functional mode, one session per corner, from the
+       constraints without their port drivers and the extracted parasitics
+   * - ``mgw_shift_ss.lib``, ``mgw_shift_ff.lib``
+     - timing models of scan shift at SS and FF
+   * - ``mgw_func.sdc``, ``mgw_shift.sdc``
+     - constraints of each mode as the timer holds them on the layout, with the
+       port delays resolved to numbers; they source nothing
+   * - ``mgw_clock_tree.rpt``
+     - clock latency per region to flop and SRAM clock pins, SS and FF, both
+       modes
+   * - ``mgw.odb``, ``mgw.def``, ``mgw.gds``
+     - routed database, its DEF and the merged GDS (build only)
+   * - ``mgw.v``, ``mgw_pg.v``
+     - netlist without the physical-only cells, for simulation and timing with
+       the SPEF; netlist with every cell and its supply pins, for LVS (build
+       only)
+   * - ``mgw.spef``
+     - parasitics by sign-off's extraction (the PDK's rules and via
+       resistances); one file serves SS, TT and FF, since sign-off's corners
+       extract alike (build only)
+
+The port delays of the SDCs are tied to a named register clock pin
+(``-reference_pin``) of the netlist, so they serve a top that times the block
+flat. A top that times the block through its models uses its own constraints.
+``make check-views`` times a wrapper that holds ``mgw`` from its LEF and models
+against the flat block at SS and FF in both modes: every port's setup, hold and
+clock-to-output agree within 2 ps, the tolerance of the models' table
+interpolation (within 0.7 ps on run 010).
+
+Pins
+----
+
+The LEF gives each pin's place. By interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Side, layer
+     - Span along the edge (um)
+   * - NoC (``noc_in_*``, ``noc_out_*``)
+     - 580
+     - west, M4
+     - 78.9 to 145.6 from the south
+   * - AXI4 (``axi_*``)
+     - 690
+     - east, M4
+     - 5.4 to 208.2 from the south
+   * - APB4 (``apb_p*``)
+     - 88
+     - south, M5
+     - 0.8 to 50.1 from the west
+   * - resets (``noc_rst_n``, ``mem_rst_n``, ``apb_rst_n``)
+     - 3
+     - south, M5
+     - 67.7 to 82.6 from the west
+   * - clocks (``noc_clk``, ``mem_clk``, ``apb_clk``, ``scan_clk``)
+     - 4
+     - south, M5
+     - 82.3 to 82.7 from the west
+   * - scan (``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``)
+     - 34
+     - south, M5
+     - 100.3 to 149.6 from the west
+   * - supply (``VDD``, ``VSS``)
+     - 2
+     - M7 straps over the die
+     - see Power
 
 Neighbours
 ----------
@@ -34,7 +124,7 @@ Neighbours
 Port timing
 -----------
 
-The budgets below are the SDC's, counted from the mean clock arrival at the
+The budgets are the SDC's, counted from the mean clock arrival at the
 partition's registers.
 
 .. list-table::
@@ -68,37 +158,173 @@ Clocks
 ------
 
 The three functional clocks and ``scan_clk`` enter on the south edge. Each root
-has a mux that selects ``scan_clk`` while ``scan_mode`` is 1. The partition's
-own tree starts at those muxes, and its insertion delay to flop and SRAM clock
-pins is at most 350 ps on ``noc_clk`` and ``mem_clk``. The top balances its
-clocks to the latency that the Liberty view gives. Each corner's view is
-written in a session of its own, from the constraints without their port
-drivers, because a timing model counts a clock port's driving cell into every
-arc (``make views``). In shift mode ``scan_clk`` reaches the ``mem_clk`` and
-``apb_clk`` trees through balancing buffers ahead of their muxes, which keep
-the three trees' mean arrivals within half a buffer of each other.
+has a mux that selects ``scan_clk`` while ``scan_mode`` is 1, and the
+partition's own tree starts at those muxes. The latencies below are from the
+ideal edge at the clock port to flop and SRAM clock pins, with the sign-off
+parasitics and 5% OCV, and without a driving cell at the port, so the top's
+clock driver and its transition add to them. The earliest figure is the least
+early arrival and the latest the greatest late one. The top balances its
+clock to the block's registers with these figures. The timing models carry
+the same latency in their arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - SS earliest, latest (ps)
+     - FF earliest, latest (ps)
+   * - ``noc_clk``
+     - func
+     - 202.1, 278.8
+     - 126.2, 180.1
+   * - ``mem_clk``
+     - func
+     - 153.3, 203.2
+     - 99.4, 134.2
+   * - ``scan_clk``
+     - shift
+     - 214.8, 292.9
+     - 133.8, 188.2
+
+``views/mgw_clock_tree.rpt`` gives the same by region (read, write, mover,
+staging, mem read, mem write and the ungated registers of each clock). On
+``noc_clk`` the staging region is the latest at 278.8 ps SS, and the other
+regions end between 258.5 and 268.7 ps. In shift mode ``scan_clk`` reaches the
+``mem_clk`` and ``apb_clk`` trees through balancing buffers ahead of their
+muxes, which keep the three trees' mean arrivals within half a buffer of each
+other. ``apb_clk`` serves 116 registers and has no latency target.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - functional (``func``)
+     - 0
+     - 0
+     - ``noc_clk``, ``mem_clk``, ``apb_clk``; gates follow their enables
+   * - scan shift (``shift``)
+     - 1
+     - 1
+     - ``scan_clk`` at every root; every gate forced on, every reset
+       synchronizer held inactive
+   * - scan capture
+     - 1
+     - 0
+     - ``scan_clk`` at every root; the gates follow their enables
+
+Sign-off times ``func`` and ``shift``. Capture runs at the scan clock's 100 MHz
+and is covered by the testbench's scan capture at the end of the ``apb`` run,
+not by a mode of its own.
+
+Scan chains
+-----------
+
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, each within one
+clock domain, ordered by clock leaf after the tree is built. ``SDFH`` flops
+have only an inverted output, so a chain inverts between flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops per chain
+   * - 0
+     - ``apb_clk``
+     - 116
+   * - 1
+     - ``mem_clk``
+     - 1,875
+   * - 2 to 15
+     - ``noc_clk``
+     - 1,406 or 1,407
+
+No chain ends on a synchronizer's first stage. ``make check-scan-shift``
+shifts a pattern through every chain of the final netlist.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, which passes a two-stage
+synchronizer. A reset of one domain alone is allowed at any time, in any
+order with the others, and no port accepts a transfer while the logic behind
+it is in reset. :doc:`interface` gives what each reset alone does and the
+first access after it. Briefly:
+
+* ``noc_rst_n`` alone: the noc side stays in reset after the pin rises until
+  the memory side has drained, then returns its six inbound credits.
+* ``mem_rst_n`` alone: outstanding reads and writes are answered with ABORT,
+  and staging keeps working.
+* ``apb_rst_n`` alone: the registers take their reset values and traffic
+  continues.
+
+Each pin must stay low for at least 8 cycles of its clock with the clock
+running.
 
 Power
 -----
 
-The supply pins are the M7 straps. The top's M8 straps are assumed every 20 um
-per rail pair, crossing them, with VDD 5 um and VSS 15 um above the core's
-lower edge in each pitch. ``flow/power_sources.tcl`` prints these crossing
-points for the sign-off drop analysis and must be run again when the core
-changes size. The partition's own static drop, fed at those
-crossings, is at most 3% per rail, and the drop in the top's M8 and M9 comes on
-top of it as part of the chip's budget. Macro power is taken as 4 mW per
-256x128 RAM and 1.5 mW per 64x64 register file.
+The supply pins are the block's M7 straps, 0.544 um wide, running north to
+south over the whole core. VDD straps are centred at 8.48 um from the west edge
+and every 10.8 um after it, VSS straps at 3.08 um and every 10.8 um after it.
+Below them the grid has M5 straps of 0.12 um and M6 straps of 0.288 um at a
+pitch of 5.4 um, and rails on M1 and M2. Every M6 strap pair runs over the
+register files, which reach the M7 pins only through M6.
+
+The drop analysis assumes the top's M8 straps every 20 um per rail pair,
+running east to west and crossing the M7 straps, with VDD at 5 um and VSS at
+15 um above the south edge in each pitch. The block is fed at those crossings
+(``flow/power_sources.tcl`` prints them into ``signoff/mgw.toml``). The
+partition's own static drop at those points is at most 3% of 0.63 V per rail;
+the drop in the top's M8 and M9 comes on top of it as part of the chip's
+budget. The macro power taken for the analysis is 4 mW per 256x128 RAM (two)
+and 1.5 mW per 64x64 register file (eight).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - static drop, VDD
+     - 2.13% (14.9 mV)
+     - sign-off of 010
+   * - static drop, VSS
+     - 2.42% (16.9 mV)
+     - sign-off of 010
+   * - total power at the workload
+     - 75.18 mW, of which 51.03 mW in the macros
+     - sign-off of 010
 
 Routing
 -------
 
 Signals use M1 to M7. M8 and M9 are left to the top's grid.
 
-Test
-----
+Estimates
+---------
 
-Sixteen scan chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` on
-``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. Every clock gate is
-forced on by ``scan_en`` and every reset synchronizer is held inactive in
-``scan_mode``.
+The register files and the staging RAMs have typical-only timing views. Every
+timing figure that passes through them (their setup and hold, and the paths
+from and to them) uses these views with a derate of 10% at every corner, so
+it is an estimate. The same holds for the macros' power, which is the
+specification's figure rather than a characterized one.
+
+Open items
+----------
+
+* Release 1.0 has not been made: the release run of the sign-off and a clean
+  build of the release commit are still to come, and the release record will
+  give the SHA-256 sums of the built views.
+* Timing through the register files and the staging RAMs rests on their
+  typical-only views (see Estimates).
+* The timing models agree with the flat block within 2 ps at every port; a top
+  that needs the exact figure times the block flat with ``mgw.v``, ``mgw.spef``
+  and the SDC of its mode.

@@ -1,5 +1,5 @@
 009 Insertion delay as sign-off times it, SLVT tree, scan chains by clock leaf
-=============================================================================
+==============================================================================
 
 Run 008 passed sign-off, but its ``noc_clk`` insertion delay stood at 346.1 ps
 against the limit of 350 in the project's clock-tree check, and earlier runs

@@ -138,3 +138,30 @@ written by ``signoff run signoff/mgw.toml --record``.
      - 0
      - -
      - -
+   * - 009
+     - final
+     - +2.5
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 19,356
+     - 90,472
+   * - 010
+     - final
+     - +20.5
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 19,080
+     - 86,153
+   * - sign-off of 010
+     - sign-off
+     - +22.7
+     - 0
+     - +14.0 (func and shift FF)
+     - -
+     - 0
+     - -
+     - -

@@ -9,16 +9,16 @@ mgw,bench_load_start_ns,9133.7
 mgw,bench_read_granules_per_cycle,0.9998
 mgw,bench_read_latency_cycles,9
 mgw,bench_transform_latency_cycles,13
-mgw,cell_area_um2,14682.3
+mgw,cell_area_um2,14217.4
 mgw,core_area_um2,32978.2
 mgw,die_area_um2,33783.6
 mgw,excepted_endpoints,680
 mgw,exceptions,32
-mgw,hold_slack_ns,0.006056
+mgw,hold_slack_ns,0.013999
 mgw,max_delays_ns,1.888
 mgw,period_ns,0.888
-mgw,power_mw,74.7416
-mgw,setup_slack_ns,0.064028
+mgw,power_mw,75.18
+mgw,setup_slack_ns,0.022719
 mgw,synth_cells,74355
 mgw,timed_endpoints,89983
-mgw,wire_length_um,625334
+mgw,wire_length_um,642929
