@@ -199,7 +199,7 @@ wrapper's ``ICGx1`` RVT cell to ``ICGx4`` for drive. The latest sinks lie at
 the north edge, about 220 um from the gates, so the clock tree stage takes the
 muxes, the gates and every tree buffer to SLVT: with LVT cells the staging
 macros' clock pins reached 353 ps after the edge (run 008), and in SLVT the
-latest pin is reached after about 285 ps (run 009). Each SRAM clock pin is
+latest pin is reached after 282 ps (run 010). Each SRAM clock pin is
 driven by its own BUFx12f beside the pin, taken from the level above the
 nearest leaf, since a 25 fF macro pin at the end of a shared leaf arrived last
 (run 003). After the tree, the scan chains are re-stitched so that the flops
