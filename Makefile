@@ -285,13 +285,14 @@ check-floorplan-bad: $(BUILD)/3_place.def
 	done
 	@echo "check_floorplan caught every fault of tests/cases/floorplan_bad.tcl"
 
-# the whole sign-off runs beside the layout checks; the hold check reads its timing
+# the whole sign-off runs beside the layout checks and the views' read-back;
+# the hold check reads its timing
 SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final views
 	$(MAKE) lec-place check-floorplan
-	$(MAKE) -k -j3 signoff-run checks-layout checks-bad
+	$(MAKE) -k -j5 signoff-run checks-layout checks-bad check-views check-views-bad
 	$(MAKE) check-hold-inside
 
 signoff-run:

@@ -320,9 +320,8 @@ specification's figure rather than a characterized one.
 Open items
 ----------
 
-* Release 1.0 has not been made: the release run of the sign-off and a clean
-  build of the release commit are still to come, and the release record will
-  give the SHA-256 sums of the built views.
+* The release record of release 1.0 (tag ``mgw-1.0``), with the SHA-256 sums
+  of the built views, follows its release run.
 * Timing through the register files and the staging RAMs rests on their
   typical-only views (see Estimates).
 * The timing models agree with the flat block within 2 ps at every port; a top
