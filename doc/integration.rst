@@ -5,8 +5,9 @@ Integration notes
 routed database, GDS, abstract LEF, timing models, netlist, SPEF and the SDC of
 both modes, all written by ``make views`` from the signed-off layout. The
 partition's own sign-off is flat, since it has one level. Figures in these
-notes come from the clean build of run 010 (``runs/010-clean-build.rst``)
-unless a row names another run.
+notes come from the clean build of run 010 (``runs/010-clean-build.rst``),
+whose layout and views the release run of release 1.0 repeated
+(``runs/011-release-1.0.rst``), unless a row names another run.
 
 Views
 -----
@@ -14,7 +15,7 @@ Views
 The small text views are committed in ``views/``. Sign-off's ``rebuilt`` check
 proves each equal to a fresh ``make views``. The others are built into
 ``build/mgw/views/`` and are listed with their SHA-256 sums in the release
-record.
+record of release 1.0 (``runs/011-release-1.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +321,6 @@ specification's figure rather than a characterized one.
 Open items
 ----------
 
-* The release record of release 1.0 (tag ``mgw-1.0``), with the SHA-256 sums
-  of the built views, follows its release run.
 * Timing through the register files and the staging RAMs rests on their
   typical-only views (see Estimates).
 * The timing models agree with the flat block within 2 ps at every port; a top

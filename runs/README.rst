@@ -165,3 +165,21 @@ written by ``signoff run signoff/mgw.toml --record``.
      - 0
      - -
      - -
+   * - 011 (release 1.0)
+     - final
+     - +20.5
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 19,080
+     - 86,153
+   * - sign-off of 011 (``--release``)
+     - sign-off
+     - +22.7
+     - 0
+     - +14.0 (func and shift FF)
+     - -
+     - 0
+     - -
+     - -
