@@ -180,6 +180,24 @@ The sum of ``mgw.gds`` holds for this build only, since its header dates are
 those of the day it was written; a rebuild gives the same GDS with other
 dates. Every other sum repeats on a rebuild, as far as runs 010 and 011 show.
 
+Further DRC draws
+-----------------
+
+Sign-off's DRC runs the deck on a sample of the die's 10 um windows (a fifth,
+74 of 368). Four further draws on the release build's GDS, each
+``signoff run signoff/mgw.toml --only drc --seed N -j 3`` with its own
+``--out`` (N = 1 to 4, side by side, 23:51 to 00:29), all passed::
+
+    seed 1   PASS  drc  3 of 3 items passed, 2220 s   (35,246 stock markers)
+    seed 2   PASS  drc  3 of 3 items passed, 2259 s   (35,240)
+    seed 3   PASS  drc  3 of 3 items passed, 2278 s   (35,675)
+    seed 4   PASS  drc  3 of 3 items passed, 2238 s   (35,476)
+
+Each draw checked 74 windows, so five draws in all, with the release run's,
+judged 370 window samples with no violation. The draws are random and may
+overlap; how many distinct windows they covered was not counted, so no draw
+set claims the whole die.
+
 CI
 --
 
@@ -189,6 +207,8 @@ the sign-off's clock checks: passed in 791 s.
 What was not run
 ----------------
 
+- DRC judged sampled windows only (above); the whole die was not run
+  through the deck in one piece.
 - No separate ``signoff run --release`` in the working copy: the release bars
   were applied in the clean build's own sign-off, which is the one run above.
 - ``make model`` (the protocol models) was not run for the release; the
