@@ -18,4 +18,8 @@ for name in ("asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_L_220121a.gds", "as
 missing = [cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith("fake") and cell.name != layout.top_cell().name]
 if missing:
     raise SystemExit("cells without layout: " + " ".join(missing[:10]))
-layout.write(os.path.abspath(out))
+# header dates left at zero, so that a rebuild writes the same bytes
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(os.path.abspath(out), save)
