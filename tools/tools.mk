@@ -11,6 +11,9 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_FILES := $(SYNTH_SCRIPT)
 LEC_FILES := tools/lec.sh tools/lec.yaml
 
+# functional ECO on a routed database: defines eco_take_netlist for flow/eco_change.tcl
+ECO_NETLIST_HOOK := tools/eco_netlist.tcl
+
 # $(call synthesize,log)
 synthesize = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
 
