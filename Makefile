@@ -22,7 +22,7 @@ FUNC_SDC := constraints/mgw_func.sdc
 SHIFT_SDC := constraints/mgw_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
 
-.PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow
+.PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco
 .PHONY: all synth floorplan place cts hold-buffers route eco final picture views signoff signoff-run model test unit-test ci lec-place lec-place-bad \
         check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
@@ -189,8 +189,9 @@ $(VIEW_COPIES): $(VIEWS)/mgw.%: $(BUILD)/views.sum
 views: $(VIEW_COMMITTED) $(VIEWS)/mgw.spef $(VIEWS)/mgw.v $(VIEWS)/mgw_pg.v $(VIEW_COPIES)
 
 # the small text views are committed in views/
+VIEWS_COMMITTED_DIR ?= views
 views-update: views
-	cp $(VIEW_COMMITTED) views/
+	cp $(VIEW_COMMITTED) $(VIEWS_COMMITTED_DIR)/
 
 # read-back of the views: the SDC alone, the abstract against the layout, and a wrapper
 # timed through each model against the flat block at SS and FF
@@ -305,9 +306,9 @@ test:
 # unit benches
 unit-test: front-test write-test read-test mover-test infra-test
 
-# the checks of a landing, in five parallel lines; each sign-off run has its own folder
+# the checks of a landing, in six parallel lines; each sign-off run has its own folder
 ci:
-	$(MAKE) -j5 ci-bench ci-coverage ci-mutants ci-sim ci-flow
+	$(MAKE) -j6 ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco
 
 ci-bench:
 	signoff run signoff/mgw.toml --only lock,design,bench --out build/signoff/ci-bench
@@ -321,6 +322,13 @@ ci-mutants:
 ci-sim:
 	$(MAKE) xcheck test-random-start unit-test
 
+# revision 2: the patched copy under the ECO's sign-off configuration, and the new
+# checks failing on the release's RTL
+ci-eco:
+	$(MAKE) eco-src
+	signoff run signoff/mgw_eco.toml --only design,bench --out build/signoff/ci-eco-bench
+	$(MAKE) eco-bench-rev1
+
 ci-flow:
 	$(MAKE) place
 	$(MAKE) lec-place
@@ -331,3 +339,7 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# revision 2, made as an ECO on the release
+-include eco/eco.mk
+-include eco/bench.mk

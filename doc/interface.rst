@@ -6,6 +6,11 @@ testbench and the reference model are written from it. Flit conventions follow
 "The system node" (sections "What it owns" and "The problem the memory half
 solves"): responses are self-describing and write acks are fire-and-forget.
 
+Two revisions exist. Revision 1 is release 1.0, built from ``rtl/``. Revision 2
+is release 1.1, made from revision 1 by the patch in ``eco/``. They differ only
+in the E4M3 code of an infinite element (see Transform) and in the value of
+``ID``.
+
 Ports
 -----
 
@@ -378,10 +383,17 @@ a run form group ``j`` of 32 elements, element ``k`` of a granule being bits
 #. The scale byte is ``S = X - 8`` if ``X`` is at least 8, else 0 (E8M0,
    scale ``2^(S-127)``).
 #. Each element ``v`` becomes the E4M3 code of ``v / 2^(S-127)``. BF16
-   subnormals count as zero. Zero keeps its sign (0x00, 0x80). Inf and NaN give
-   0x7F with the sign bit. Other values are rounded to nearest, ties to even,
+   subnormals count as zero. Zero keeps its sign (0x00, 0x80). NaN (exponent
+   255, mantissa not 0) gives 0x7F with the sign bit. Infinity (exponent 255,
+   mantissa 0) gives 0x7E with the sign bit in revision 2 and 0x7F with the
+   sign bit in revision 1. Other values are rounded to nearest, ties to even,
    at E4M3 precision (bias 7, subnormals ``m/8 * 2^-6``), and values above 448
    saturate to 0x7E with the sign bit.
+
+Revision 2 gives the codes of the mesh's compute units, which convert with
+saturation to finite values. Revision 1 differs only for infinite elements. In
+both revisions an element with exponent 255 is left out of ``X``. Software reads
+the revision in ``ID``.
 
 Output granule ``j`` holds the 32 codes in element order, and is written
 contiguously from the destination address (destination strides are ignored).
@@ -429,8 +441,8 @@ with ``PSLVERR``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D475701
-     -
+     - 0x4D475702
+     - [7:0] revision: 0x02 for revision 2, 0x01 for revision 1
    * - 0x004
      - ``NODE_ID``
      - RW

@@ -1,6 +1,10 @@
-# placed netlist for the equivalence check: the scan outputs, which the RTL ties
-# low, are taken off, and so are taps and end caps, which have no function
-read_db $::env(BUILD)/3_place.odb
+# placed or routed netlist for the equivalence check: the scan outputs, which the
+# RTL ties low, are taken off, and so are taps, end caps and fill, which have no function
+if {[info exists ::env(LEC_DATABASE)]} {
+  read_db $::env(LEC_DATABASE)
+} else {
+  read_db $::env(BUILD)/3_place.odb
+}
 set block [ord::get_db_block]
 
 foreach bterm [$block getBTerms] {
@@ -10,7 +14,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+  if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
     odb::dbInst_destroy $inst
   }
 }
