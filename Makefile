@@ -23,7 +23,7 @@ SHIFT_SDC := constraints/mgw_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
 
 .PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco
-.PHONY: all synth floorplan place cts hold-buffers route eco final picture views signoff signoff-run model test unit-test ci lec-place lec-place-bad \
+.PHONY: all synth floorplan place cts hold-buffers route eco final picture views signoff signoff-run signoff-eco-later model test unit-test ci lec-place lec-place-bad \
         check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
@@ -286,18 +286,28 @@ check-floorplan-bad: $(BUILD)/3_place.def
 	done
 	@echo "check_floorplan caught every fault of tests/cases/floorplan_bad.tcl"
 
-# the whole sign-off runs beside the layout checks and the views' read-back;
-# the hold check reads its timing
+# Release 1.0 and its ECO, revision 2, from an empty build folder. Each whole
+# sign-off runs beside its layout checks and views' read-back, the second once the
+# first has passed its busiest part, so that the two fit in memory together; the
+# hold checks read their timing.
 SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?= 7
+SIGNOFF_STAGGER ?= 2700
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO)
 	$(MAKE) final views
-	$(MAKE) lec-place check-floorplan
-	$(MAKE) -k -j5 signoff-run checks-layout checks-bad check-views check-views-bad
-	$(MAKE) check-hold-inside
+	$(MAKE) eco-final eco-views
+	$(MAKE) lec-place check-floorplan eco-lec
+	$(MAKE) -k -j9 signoff-run checks-layout checks-bad check-views check-views-bad signoff-eco-later \
+	  eco-checks-layout eco-check-views eco-check-views-bad
+	$(MAKE) check-hold-inside eco-check-hold-inside
 
 signoff-run:
-	signoff run signoff/mgw.toml $(SIGNOFF_ARGS)
+	signoff run signoff/mgw.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+signoff-eco-later:
+	sleep $(SIGNOFF_STAGGER)
+	$(MAKE) --no-print-directory signoff-eco-run
 
 model:
 

@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it.
-A second review of the plan added the cases S1 to S5, and a review of the
-first signed-off layout (run 008) added C1 to C9. Each row gives the
+A second review of the plan added the cases S1 to S5, a review of the
+first signed-off layout (run 008) added C1 to C9, and a review of release 1.0
+added D1 and D2. Each row gives the
 failing case, its severity, the fix now in the specification or the reason for
 none, and the test or run that covers it.
 
@@ -200,3 +201,21 @@ none, and the test or run that covers it.
      - low
      - The presence check is ``make tools-present`` in the tools include.
      - CI
+   * - D1
+     - The integration notes give 75.18 mW at the workload, of which 51.03 mW in
+       the macros, while the drop analysis is said to take 20 mW from the
+       specification (4 mW per RAM, 1.5 mW per register file).
+     - low
+     - Both figures hold and add up. Each macro's power is its typical Liberty
+       power at the workload (31.03 mW for the ten) plus the specification's
+       figure (20 mW), 51.03 mW together, and the drop analysis takes that same
+       power for each instance. ``doc/integration.rst`` (Power) gives the parts
+       per macro.
+     - sign-off of run 011, its power table and drop analysis input
+   * - D2
+     - The GDS carries the dates of its writing, so its SHA-256 sum differs
+       from build to build.
+     - low
+     - The merge writes the header dates as zero (``flow/merge_gds.py``).
+     - ``runs/012-eco-revision-2.rst`` (two merges of one DEF), release run of 1.1
+

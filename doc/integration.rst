@@ -9,8 +9,26 @@ notes come from the clean build of run 010 (``runs/010-clean-build.rst``),
 whose layout and views the release run of release 1.0 repeated
 (``runs/011-release-1.0.rst``), unless a row names another run.
 
-Views
------
+Release 1.1
+-----------
+
+Release 1.1 is revision 2 of the RTL (``doc/interface.rst``: an infinite BF16
+element gives 0x7E with its sign, and ``ID`` reads 0x4D475702), made as an ECO
+on the routed layout of release 1.0 (``runs/012-eco-revision-2.rst``). Its
+views are built by ``make eco-views`` into ``build/eco/views/``, and the small
+text views are committed in ``views/rev2/``. For an integrator:
+
+* The outline, the pins, their order and the abstract are unchanged:
+  ``views/rev2/mgw.lef`` is byte for byte ``views/mgw.lef``. So are both SDCs.
+* The clock tree is unchanged, cell for cell. Its latency per region moved by
+  at most 0.1 ps (``views/rev2/mgw_clock_tree.rpt``).
+* The timing models are written anew. Against release 1.0's models, only the
+  clock-to-output of the ``apb_prdata`` bits changed by more than 0.5 ps:
+  ``apb_prdata[0]`` is 123 ps later and ``apb_prdata[1]`` 59 ps earlier at func
+  SS (448 and 356 ps), and the other bits up to 3 ps later, all well inside the
+  APB budget of 2.5 ns. Figures from the views' read-back of both releases.
+* The netlist, the SPEF, the database and the GDS change with the ECO's cells.
+
 
 The small text views are committed in ``views/``. Sign-off's ``rebuilt`` check
 proves each equal to a fresh ``make views``. The others are built into
@@ -285,8 +303,37 @@ running east to west and crossing the M7 straps, with VDD at 5 um and VSS at
 (``flow/power_sources.tcl`` prints them into ``signoff/mgw.toml``). The
 partition's own static drop at those points is at most 3% of 0.63 V per rail;
 the drop in the top's M8 and M9 comes on top of it as part of the chip's
-budget. The macro power taken for the analysis is 4 mW per 256x128 RAM (two)
-and 1.5 mW per 64x64 register file (eight).
+budget.
+
+The power of each macro has two parts. The first is what the macro's typical
+Liberty view gives at the workload's activity, 31.03 mW for the ten macros. The
+second is the specification's own figure, 4 mW per 256x128 RAM (two) and 1.5 mW
+per 64x64 register file (eight), 20 mW in all, which the sign-off adds to each
+instance. Their sum, 51.03 mW, is the macro share of the total of 75.18 mW. The
+drop analysis takes the same power for each instance as the power figure, so it
+rests on the 51.03 mW, of which the 20 mW are the specification's. These figures
+were read from the sign-off of run 011 (its power table per instance and the
+power that its drop analysis assigns to each macro).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Liberty, each
+     - Specification, each
+     - Taken for power and drop, each
+   * - register files of the read buffer (four)
+     - 5.26 to 5.28 mW
+     - 1.5 mW
+     - 6.76 to 6.78 mW
+   * - register files of the write buffer (four)
+     - 2.33 mW
+     - 1.5 mW
+     - 3.83 mW
+   * - staging RAMs (two)
+     - 0.32 mW
+     - 4.0 mW
+     - 4.32 mW
 
 .. list-table::
    :header-rows: 1
@@ -315,8 +362,9 @@ Estimates
 The register files and the staging RAMs have typical-only timing views. Every
 timing figure that passes through them (their setup and hold, and the paths
 from and to them) uses these views with a derate of 10% at every corner, so
-it is an estimate. The same holds for the macros' power, which is the
-specification's figure rather than a characterized one.
+it is an estimate. The same holds for the macros' power, which is their
+typical Liberty power plus the specification's figure for each macro rather than
+a characterized one (see Power).
 
 Open items
 ----------

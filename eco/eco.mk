@@ -5,7 +5,8 @@ ECO := build/eco
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_SOURCES := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
-.PHONY: eco-src eco-rev1-src
+.PHONY: eco-src eco-rev1-src eco-synth eco-final eco-views eco-views-update eco-check-views eco-check-views-bad \
+        eco-lec eco-checks-layout eco-check-hold-inside signoff-eco-run
 
 # $(call eco_copy,folder,patches): the sources of release 1.0 with the patches applied
 define eco_copy
@@ -126,6 +127,6 @@ eco-check-hold-inside:
 	$(MAKE) --no-print-directory CHECKS=$(ECO)/checks SIGNOFF_RUN=build/signoff/mgw-rev2 check-hold-inside
 
 signoff-eco-run:
-	signoff run signoff/mgw_eco.toml $(SIGNOFF_ARGS)
+	signoff run signoff/mgw_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 endif
