@@ -116,8 +116,8 @@ gds = "build/eco/6_final.gds"
 [frozen]
 start = "build/mgw/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*", "_075064_", "_078482_", "_086674_", "_093094_", "_093337_", "_093338_", "_093339_", "_101377_", "_102711_", "_109910_", "_113105_", "_116368_", "output13743", "output13754"]
-reason = "fill and decap cells are taken out to make room for the new cells and placed again around them; the twelve gates are the replaced logic of the changed cones (the infinity terms of the transform and the ID bits of the read data), and the two port buffers of apb_prdata[0] and apb_prdata[1] are replaced by buffers behind the new logic"
+except = ["_075064_", "_078482_", "_086674_", "_093094_", "_093337_", "_093338_", "_093339_", "_101377_", "_102711_", "_109910_", "_113105_", "_116368_", "output13743", "output13754"]
+reason = "the twelve gates are the replaced logic of the changed cones (the infinity terms of the transform and the ID bits of the read data), and the two port buffers of apb_prdata[0] and apb_prdata[1] are replaced by buffers behind the new logic"
 
 # targets of the ECO. The estimate was made from the changed cones before the first
 # ECO run (runs/012): the router's functional ECO on the release's routed layout,
