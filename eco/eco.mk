@@ -119,10 +119,10 @@ eco-lec: $(ECO)/6_final.odb
 	  $(call pnr,flow/lec_netlist.tcl,$(ECO)/lec/final_netlist.log)
 	SYNTH_OUT=$(ECO)/synth $(call lec,$(ECO)/lec/final.v,$(ECO)/lec/final)
 
-# the project's own checks on the layout of revision 2
+# the project's own checks on the layout of revision 2, with its bench
 eco-checks-layout: eco-final
 	$(MAKE) --no-print-directory CHECKS=$(ECO)/checks CHECK_DEF=$(ECO)/6_final.def CHECK_NETLIST=$(ECO)/6_final.v \
-	  checks-layout
+	  CHECK_DESIGN=$(ECO)/src/design.json checks-layout
 eco-check-hold-inside:
 	$(MAKE) --no-print-directory CHECKS=$(ECO)/checks SIGNOFF_RUN=build/signoff/mgw-rev2 check-hold-inside
 

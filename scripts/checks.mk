@@ -5,6 +5,7 @@ CHECK_THREADS := 2
 CHECK_DEF ?= $(BUILD)/6_final.def
 CHECK_NETLIST ?= $(BUILD)/6_final.v
 CHECK_POWER_DEF ?= $(CHECK_DEF)
+CHECK_DESIGN ?= design.json
 CHECK_CELLS := $(CHECKS)/cells
 CHECK_OPENROAD = timeout 1800 openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_PYTHON = timeout 7200 $(PYTHON)
@@ -52,6 +53,7 @@ check-scan-shift:
 
 check-idle-power:
 	@$(call judge,idle_power,$(CHECK_PYTHON) scripts/idle_power.py --netlist $(CHECK_NETLIST) \
+	  --design $(CHECK_DESIGN) \
 	  $(if $(CHECK_POWER_DEF),--def $(CHECK_POWER_DEF)) --sdc $(FUNC_SDC) --folder $(CHECKS)/idle_power \
 	  --cells $(CHECK_CELLS) --threads $(CHECK_THREADS))
 
