@@ -104,6 +104,7 @@ ECO_VIEW_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) -o $(ECO)/6_final.odb 
   -o $(ECO)/6_final.gds -o $(ECO)/6_final.v
 eco-views: eco-final
 	$(ECO_VIEW_MAKE) views
+views: eco-views
 eco-views-update: eco-views
 	mkdir -p views/rev2
 	$(ECO_VIEW_MAKE) views-update VIEWS_COMMITTED_DIR=views/rev2
