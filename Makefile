@@ -292,7 +292,7 @@ check-floorplan-bad: $(BUILD)/3_place.def
 # hold checks read their timing.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 7
-SIGNOFF_STAGGER ?= 2700
+SIGNOFF_STAGGER ?= 2100
 signoff:
 	rm -rf $(BUILD) $(ECO)
 	$(MAKE) final views

@@ -100,8 +100,9 @@ $(ECO)/6_final.png: $(ECO)/picture.sum
 eco-final: $(ECO)/6_final.odb $(ECO)/6_final.png
 
 # hand-off views of revision 2, by the release's rules in a make of their own
-ECO_VIEW_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) -o $(ECO)/6_final.odb -o $(ECO)/6_final.def \
-  -o $(ECO)/6_final.gds -o $(ECO)/6_final.v
+# VIEW_DATABASE is named, since a make of the release's views exports its own
+ECO_VIEW_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) VIEW_DATABASE=$(ECO) -o $(ECO)/6_final.odb \
+  -o $(ECO)/6_final.def -o $(ECO)/6_final.gds -o $(ECO)/6_final.v
 eco-views: eco-final
 	$(ECO_VIEW_MAKE) views
 views: eco-views
