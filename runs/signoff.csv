@@ -22,3 +22,26 @@ mgw,setup_slack_ns,0.022719
 mgw,synth_cells,74355
 mgw,timed_endpoints,89983
 mgw,wire_length_um,642929
+mgw-rev2,bench_copy_granules_per_cycle,1
+mgw-rev2,bench_idle_end_ns,5155.5
+mgw-rev2,bench_idle_start_ns,715.5
+mgw-rev2,bench_inbound_drop_flits_per_cycle,1
+mgw-rev2,bench_inbound_flits_per_cycle,0.7519
+mgw-rev2,bench_load_end_ns,11795.9
+mgw-rev2,bench_load_start_ns,9133.7
+mgw-rev2,bench_read_granules_per_cycle,0.9998
+mgw-rev2,bench_read_latency_cycles,9
+mgw-rev2,bench_transform_latency_cycles,13
+mgw-rev2,cell_area_um2,14227.3
+mgw-rev2,core_area_um2,32978.2
+mgw-rev2,die_area_um2,33783.6
+mgw-rev2,excepted_endpoints,680
+mgw-rev2,exceptions,32
+mgw-rev2,hold_slack_ns,0.013866
+mgw-rev2,max_delays_ns,1.888
+mgw-rev2,period_ns,0.888
+mgw-rev2,power_mw,75.183
+mgw-rev2,setup_slack_ns,0.022719
+mgw-rev2,synth_cells,74120
+mgw-rev2,timed_endpoints,89983
+mgw-rev2,wire_length_um,643667
