@@ -217,5 +217,6 @@ none, and the test or run that covers it.
        from build to build.
      - low
      - The merge writes the header dates as zero (``flow/merge_gds.py``).
-     - ``runs/012-eco-revision-2.rst`` (two merges of one DEF), release run of 1.1
+     - ``runs/012-eco-revision-2.rst`` (two builds of each layout give the
+       same GDS), run 013
 

@@ -6,8 +6,10 @@ worst of the functional mode over SS and FF, in ps, from the flow's own
 reports unless the row names the sign-off run. Area is the standard-cell and
 macro area from ``report_design_area``, and cells are placed standard cells
 without taps, fill and decap. A dash marks a figure that the run did not
-produce. ``signoff.csv`` holds the figures of the last whole sign-off run,
-written by ``signoff run signoff/mgw.toml --record``.
+produce. ``signoff.csv`` holds the figures of the last whole sign-off run of
+each configuration (``mgw`` for release 1.0, ``mgw-rev2`` for revision 2),
+written by ``signoff run signoff/NAME.toml --record``. An ECO row gives the
+flow's own slack of the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +185,48 @@ written by ``signoff run signoff/mgw.toml --record``.
      - 0
      - -
      - -
+   * - 012 A (ECO as made)
+     - ECO
+     - -322.9
+     - -372,706
+     - +15.1
+     - -
+     - 0
+     - -
+     - 86,285
+   * - 012 B (load and port buffers)
+     - ECO
+     - -100.0
+     - -285
+     - +15.1
+     - -
+     - 0
+     - -
+     - 86,288
+   * - 012 C (SLVT on new paths)
+     - ECO
+     - -6.3
+     - -6
+     - +15.1
+     - -
+     - 0
+     - -
+     - 86,288
+   * - 012 D (revision 2)
+     - ECO
+     - +15.0
+     - 0
+     - +15.1
+     - -
+     - 0
+     - -
+     - 86,288
+   * - sign-off of 012 D
+     - sign-off
+     - +22.7
+     - 0
+     - +13.9 (shift SS)
+     - -
+     - 0
+     - -
+     - 86,288
