@@ -230,3 +230,21 @@ flow's own slack of the ECO stage.
      - 0
      - -
      - 86,288
+   * - 013 (release 1.1)
+     - ECO
+     - +15.0
+     - 0
+     - +15.1
+     - -
+     - 0
+     - -
+     - 86,288
+   * - sign-off of 013 (``--release``)
+     - sign-off
+     - +22.7
+     - 0
+     - +13.9 (shift SS)
+     - -
+     - 0
+     - -
+     - 86,288
