@@ -103,8 +103,9 @@ Verdicts
     SIGNOFF PASS mgw: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Both ``report.json`` files say ``"release": true`` and list nothing as not run.
-The record check of revision 2 compared its 23 figures with the rows that run
-012 wrote, and that of release 1.0 its 25 figures, and both passed. The frozen
+The record check of revision 2 compared the figures of this run with the 23
+rows that run 012 wrote (25 items passed), and that of release 1.0 with its
+rows (25 items passed). The frozen
 check of revision 2 found no change of ports, pins, pin order, outline, clock
 tree or placement beyond the fourteen removed cells that ``except`` names, and
 the goals passed with 149 cells added, 14 removed, 0 moved and 349 nets
