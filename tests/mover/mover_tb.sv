@@ -82,8 +82,12 @@ module mover_tb;
     return {h[31], e, h[6:0]};
   endfunction
 
+  // granules that hold one typed BF16 value in all 16 elements
+  logic [15:0] typed_fill [logic [34:0]];
+
   function automatic logic [255:0] memory_granule(input logic [34:0] granule);
     logic [255:0] data;
+    if (typed_fill.exists(granule)) return {16{typed_fill[granule]}};
     for (int k = 0; k < 16; k++) begin
       data[16*k +: 16] = element(granule, k);
     end
@@ -94,7 +98,7 @@ module mover_tb;
   logic [255:0] written [logic [39:0]];
   bit           written_staging [logic [39:0]];
   logic [31:0]  written_strb [logic [39:0]];
-  logic [34:0]  error_granule = '1;
+  logic [1:0]   read_error [logic [34:0]];
 
   // read return model: in-order beats after a latency
   typedef struct {
@@ -118,8 +122,8 @@ module mover_tb;
       if (beats.size() > 0 && beats[0].due <= cycle && $urandom_range(99) >= stall_percent) begin
         rb_mv_valid <= 1'b1;
         rb_mv_data <= memory_granule(beats[0].granule);
-        rb_mv_err <= (beats[0].granule == error_granule);
-        rb_mv_resp <= (beats[0].granule == error_granule) ? 2'b10 : 2'b00;
+        rb_mv_err <= read_error.exists(beats[0].granule);
+        rb_mv_resp <= read_error.exists(beats[0].granule) ? read_error[beats[0].granule] : 2'b00;
       end
     end
     if (!mem_up || rst) begin
@@ -229,6 +233,10 @@ module mover_tb;
   int drops = 0;
   always @(posedge clk) if (mv_drop) drops++;
 
+  // revision 2 saturates infinity to 0x7E, revision 1 gives 0x7F
+  int revision = 1;
+  initial void'($value$plusargs("revision=%d", revision));
+
   // quantizer written from the definition: nearest E4M3 code by search, ties to even
   function automatic real e4m3_value(input int code);
     int e;
@@ -245,7 +253,7 @@ module mover_tb;
     real  best_distance;
     int   best;
     e = value[14:7];
-    if (e == 255) return {value[15], 7'h7F};
+    if (e == 255) return {value[15], (revision >= 2 && value[6:0] == 7'd0) ? 7'h7E : 7'h7F};
     if (e == 0) return {value[15], 7'h00};
     magnitude = (1.0 + real'(value[6:0]) / 128.0) * (2.0 ** (e - scale));
     best = 0;
@@ -523,6 +531,94 @@ module mover_tb;
     return d;
   endfunction
 
+  // pairs of typed granules, one value each: 1.0 1.0, 2.0 1.0, 4.0 1.0, -2.0 2.0
+  // scale bytes X - 8 and codes of v / 2^(S-127), worked out by hand
+  logic [39:0]  pair_source = 40'h00_000C_0000;
+  logic [255:0] pair_granule [4];
+  logic [7:0]   pair_scale [4];
+
+  initial begin
+    typed_fill[35'h6000] = 16'h3F80;
+    typed_fill[35'h6001] = 16'h3F80;
+    typed_fill[35'h6002] = 16'h4000;
+    typed_fill[35'h6003] = 16'h3F80;
+    typed_fill[35'h6004] = 16'h4080;
+    typed_fill[35'h6005] = 16'h3F80;
+    typed_fill[35'h6006] = 16'hC000;
+    typed_fill[35'h6007] = 16'h4000;
+    pair_granule[0] = {32{8'h78}};
+    pair_granule[1] = {{16{8'h70}}, {16{8'h78}}};
+    pair_granule[2] = {{16{8'h68}}, {16{8'h78}}};
+    pair_granule[3] = {{16{8'h78}}, {16{8'hF8}}};
+    pair_scale = '{8'h77, 8'h78, 8'h79, 8'h78};
+  end
+
+  // a transform of the four pairs whose reads fail where read_error says
+  task automatic run_error_pairs(input string name, input descriptor_t d, input logic [3:0] failed, input logic [2:0] status);
+    int start;
+    int error_flits;
+    logic [39:0] address;
+    logic [255:0] scale_granule;
+    logic [7:0] scale;
+    written.delete();
+    written_strb.delete();
+    written_staging.delete();
+    outbound.delete();
+    start = cycle;
+    send_descriptor(d);
+    wait_done(d.id, status);
+    $display("%s: done after %0d cycles", name, cycle - start);
+    repeat (8) @(posedge clk);
+
+    // one completion, the only flit that the error counter sees
+    error_flits = 0;
+    foreach (outbound[i]) begin
+      if (outbound[i].kind == 4'hA && outbound[i].payload[2:0] != 3'd0) error_flits++;
+    end
+    if (error_flits != 1) fail($sformatf("%s: %0d flits with an error status, expected 1", name, error_flits));
+
+    // output granules
+    if (d.to_node) begin
+      collect_node(d.id);
+      if (node_data.size() != 5) fail($sformatf("%s: %0d node granules, expected 5", name, node_data.size()));
+    end else begin
+      if (outbound.size() != 1) fail($sformatf("%s: %0d outbound flits, expected the MV_DONE alone", name, outbound.size()));
+      if (written.size() != 5) fail($sformatf("%s: %0d granules written, expected 5", name, written.size()));
+    end
+    for (int j = 0; j < 4; j++) begin
+      address = d.destination + 40'(32 * j);
+      if (d.to_node) begin
+        if (!node_data.exists(address)) fail($sformatf("%s: output granule %0d not sent", name, j));
+        else if (failed[j] && node_data[address] != '0) fail($sformatf("%s: output granule %0d of the failed pair sent as %h, expected zeros", name, j, node_data[address]));
+        else if (!failed[j] && node_data[address] != pair_granule[j]) fail($sformatf("%s: output granule %0d is %h, expected %h", name, j, node_data[address], pair_granule[j]));
+      end else begin
+        if (!written.exists(address)) fail($sformatf("%s: output granule %0d not written", name, j));
+        else if (failed[j] && written_strb[address] != 32'd0) fail($sformatf("%s: output granule %0d of the failed pair written with strobes %h", name, j, written_strb[address]));
+        else if (!failed[j] && written_strb[address] != '1) fail($sformatf("%s: output granule %0d written with strobes %h", name, j, written_strb[address]));
+        else if (!failed[j] && written[address] != pair_granule[j]) fail($sformatf("%s: output granule %0d is %h, expected %h", name, j, written[address], pair_granule[j]));
+      end
+    end
+
+    // scale granule: four bytes, the rest zero to a node and strobed off in memory
+    scale_granule = '0;
+    if (d.to_node) begin
+      if (!node_data.exists(d.scale)) fail($sformatf("%s: scale granule not sent", name));
+      else scale_granule = node_data[d.scale];
+      if (scale_granule[255:32] != '0) fail($sformatf("%s: scale granule above byte 3 is %h", name, scale_granule[255:32]));
+    end else begin
+      if (!written.exists(d.scale)) fail($sformatf("%s: scale granule not written", name));
+      else scale_granule = written[d.scale];
+      if (written_strb.exists(d.scale) && written_strb[d.scale] != 32'h0000_000F) fail($sformatf("%s: scale granule written with strobes %h, expected 0000000f", name, written_strb[d.scale]));
+    end
+    for (int j = 0; j < 4; j++) begin
+      scale = scale_granule[8*j +: 8];
+      if (failed[j] && scale != 8'h00) fail($sformatf("%s: scale byte %0d of the failed pair is %h, expected 00", name, j, scale));
+      else if (!failed[j] && scale != pair_scale[j]) fail($sformatf("%s: scale byte %0d is %h, expected %h", name, j, scale, pair_scale[j]));
+    end
+    $display("%s: 4 output granules and 4 scale bytes compared", name);
+    repeat (4) @(posedge clk);
+  endtask
+
   descriptor_t d;
   real copy_rate;
 
@@ -649,14 +745,36 @@ module mover_tb;
 
     // read error: copied with strobes off, status SLVERR
     d = plain(4'd13, 40'h00_0000_0800, 40'h00_0003_0000, 12);
-    error_granule = 35'h40 + 35'd5;
+    read_error[35'h40 + 35'd5] = 2'b10;
     written.delete();
     outbound.delete();
     send_descriptor(d);
     wait_done(4'd13, 3'd2);
     if (written_strb[40'h00_0003_0000 + 40'd160] != 32'd0) fail("error granule written with strobes");
-    error_granule = '1;
+    read_error.delete();
     repeat (4) @(posedge clk);
+
+    // read errors in a transform: the pair gives no data and a scale byte of zero, the walk goes on
+    d = plain(4'd6, pair_source, 40'h00_000D_0000, 8);
+    d.mode = 5;
+    d.scale = 40'h00_000D_1000;
+    read_error[35'h6002] = 2'b10;
+    run_error_pairs("error on first beat", d, 4'b0010, 3'd2);
+    read_error.delete();
+    d.id = 4'd7;
+    read_error[35'h6005] = 2'b11;
+    run_error_pairs("error on second beat", d, 4'b0100, 3'd3);
+    read_error.delete();
+
+    // both to a node, and the first error is the status
+    d.id = 4'd8;
+    d.to_node = 1'b1;
+    d.destination = 40'h00_0000_3000;
+    d.scale = 40'h00_0000_B000;
+    read_error[35'h6002] = 2'b10;
+    read_error[35'h6005] = 2'b11;
+    run_error_pairs("errors to node", d, 4'b0110, 3'd2);
+    read_error.delete();
 
     // stalls on every side
     stall_percent = 40;
