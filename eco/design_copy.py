@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the design description of a patched copy: every RTL and bench file
-that the copy holds is read from the copy, the rest from the checkout."""
 
 import argparse
 import json

@@ -1,7 +1,3 @@
-# A functional change on the routed layout of the release: the netlist of the
-# changed RTL replaces the logic that differs, every cell of the release stays
-# where it is, new cells are placed in the room of the fill, and only the nets
-# whose pins changed are routed again.
 set stage_database $::env(ECO_BASE)/6_final.odb
 source flow/setup.tcl
 set ::clock_tree_built 1

@@ -1,6 +1,3 @@
-"""Reading of flat gate-level netlists and of the kit's pin directions, for the ECO scripts."""
-
-
 import collections
 import re
 

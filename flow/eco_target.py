@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Writes a netlist synthesized from changed RTL in the form of the routed
-layout, for the functional ECO: every flop becomes the layout's scan flop of
-its name, with scan in and scan enable from the same register or port as in
-the layout, and each scan output is driven by the last flop of its chain.
-Buffers, the clock tree and the repair cells of the layout are not copied,
-since they carry no function of their own."""
 
 import argparse
 import re

@@ -1,7 +1,3 @@
-# Timing of the paths through the new cells and the changed nets, on the extracted
-# wires of the routed change. A cell on such a path that misses the margin takes the
-# SLVT cell of the same size, which has the same footprint and pins, so that no cell moves and no
-# wire changes. Other paths are left as the release has them.
 set stage_database $::env(ECO_BUILD)/6_1_eco.odb
 source flow/setup.tcl
 set ::clock_tree_built 1

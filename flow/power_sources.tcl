@@ -1,6 +1,6 @@
-# feed points for the drop analysis in signoff/mgw.toml, printed as its [power] lines
-# The top's M8 straps are taken every 20 um per rail pair, VDD and VSS 10 um apart,
-# and each feeds the block where it crosses one of the block's M7 straps of its net.
+# feed points of the drop analysis, as [power] lines of the sign-off configuration
+# The top's M8 straps come every 20 um per rail pair, VDD and VSS 10 um apart; each
+# feeds the block where it crosses one of the block's M7 straps of its net.
 read_db $::env(BUILD)/6_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
