@@ -37,9 +37,17 @@ gatesyn ref --top mgw $lib_flags --blackbox fakeregfile_64x64 --blackbox fakeram
 
 # netlist and the stages of the synthesis run that made it
 cp "$root/$netlist" "$work/in/net.v"
-cp -r "$root/$synth/stages" "$work/in/stages"
 list=$(for lib in $libraries $macros; do printf "'%s', " "$lib"; done)
 sed "s|@LIBERTY@|${list%, }|" "$root/tools/lec.yaml" > "$work/job.yaml"
+
+# A run with inferred clock gates leaves hints, stages included, and the job then
+# proves each gate as the enable of its registers.
+if [ -d "$root/$synth/hints" ]; then
+  cp -r "$root/$synth/hints" "$work/in/stages"
+  echo "clock_gates: as_enables" >> "$work/job.yaml"
+else
+  cp -r "$root/$synth/stages" "$work/in/stages"
+fi
 
 cd "$work"
 status=0

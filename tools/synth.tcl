@@ -23,6 +23,9 @@ flow_source $platform/setRC.tcl
 # DFFHQx4 has no scan twin; scan flops are swapped in after the floorplan; clock
 # gates, latches and flops with asynchronous controls appear only where instantiated
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
+if {[info exists ::env(SYNTH_GATE_CELL)]} {
+  unset_dont_use $::env(SYNTH_GATE_CELL)
+}
 
 # registers keep their names, their polarity and their duplicates, so the
 # sign-off comparison with the RTL pairs every flop
@@ -44,6 +47,21 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# second-level clock gates below the regional gates, for banks of registers that
+# share an enable; SYNTH_GATE_EXCEPT lists the registers that keep their multiplexer
+if {[info exists ::env(SYNTH_GATE_CELL)]} {
+  set except {}
+  if {[info exists ::env(SYNTH_GATE_EXCEPT)]} {
+    set list [open $::env(SYNTH_GATE_EXCEPT)]
+    foreach line [split [read $list] \n] {
+      if {[string trim $line] ne "" && ![string match #* $line]} { lappend except [string trim $line] }
+    }
+    close $list
+  }
+  set_clock_gating -cells $::env(SYNTH_GATE_CELL) -min_bits $::env(SYNTH_GATE_MIN_BITS) \
+    -max_bits $::env(SYNTH_GATE_MAX_BITS) {*}[expr {[llength $except] ? [list -except $except] : {}}]
+}
+
 synthesize -stages $out/stages
 report_results
 report_cell_usage -flat > $out/cells.txt
@@ -51,3 +69,6 @@ report_estimate > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 write_register_record $out/registers.tsv
 write_netlist $out/$::env(SYNTH_TOP).v
+if {[info exists ::env(SYNTH_GATE_CELL)]} {
+  write_hints $out/hints
+}
