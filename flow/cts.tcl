@@ -52,8 +52,14 @@ foreach inst [$block getInsts] {
 # A slew aim of 50 ps at SS keeps each level lightly loaded, which gives a shorter
 # tree than fewer levels near the 60 ps limit at typical.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+if {[llength [info procs cts_before_tree]]} {
+  cts_before_tree
+}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_buffers \
   -max_skew 45 -max_slew 50
+if {[llength [info procs cts_after_tree]]} {
+  cts_after_tree
+}
 
 # The tree builder buffers the port ahead of each root mux, although the mux sits at
 # the pin; the buffer only adds delay, so the mux takes the port again.
@@ -224,6 +230,9 @@ report_worst_slack -min >> $build/reports/4_cts_before_repair.rpt
 # Each macro input wants about 50 ps of hold; the margin covers the difference
 # between the estimate and the extracted wires.
 repair_timing -setup
+if {[llength [info procs cts_before_hold]]} {
+  cts_before_hold
+}
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

@@ -89,8 +89,14 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_p
   set pin [get_property $path endpoint]
   set slack [get_property $path slack]
   set count [expr {int(ceil(($hold_margin - $slack) / $buffer_delay))}]
+  set masters [lrepeat $count $hold_master]
+  set added [expr {$count * $buffer_delay}]
+  if {[llength [info procs hold_cells]]} {
+    lassign [hold_cells [expr {$hold_margin - $slack}]] masters added
+    set count [llength $masters]
+  }
   set setup [get_property $pin slack_max]
-  if {![string is double -strict $setup] || $setup < 3 * $count * $buffer_delay} {
+  if {![string is double -strict $setup] || $setup < 3 * $added} {
     puts [format "eco: hold %.1f ps at %s left, setup slack %s" $slack [get_full_name $pin] $setup]
     incr skipped
     continue
@@ -101,7 +107,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_p
   set driver_net [$iterm getNet]
   $iterm disconnect
   for {set step 0} {$step < $count} {incr step} {
-    set buffer [odb::dbInst_create $block $hold_master ${round}_hold_${index}_$step]
+    set buffer [odb::dbInst_create $block [lindex $masters $step] ${round}_hold_${index}_$step]
     set output [odb::dbNet_create $block ${round}_hold_net_${index}_$step]
     [$buffer findITerm A] connect $driver_net
     [$buffer findITerm Y] connect $output

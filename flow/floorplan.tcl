@@ -32,7 +32,11 @@ set site_width 0.054
 set row_height 0.270
 set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: starting utilization %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set x0 $core_margin
 set y0 $core_margin
@@ -163,7 +167,11 @@ set third [expr {$die_width / 3}]
 set_io_pin_constraint -pin_names [ports {apb_p*}] -region bottom:0-$third
 set_io_pin_constraint -pin_names [ports {*_clk *_rst_n}] -region bottom:[expr {0.45 * $die_width}]-[expr {0.55 * $die_width}]
 set_io_pin_constraint -pin_names [ports {scan_in* scan_out* scan_en scan_mode}] -region bottom:[expr {2 * $third}]-$die_width
-place_pins -hor_layers M4 -ver_layers M5 -exclude top:*
+if {[llength [info procs place_block_pins]]} {
+  place_block_pins
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -exclude top:*
+}
 
 # taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -243,5 +251,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 
 source flow/pdn.tcl
 source flow/scan_swap.tcl
+if {[llength [info procs floorplan_extra]]} {
+  floorplan_extra
+}
 
 write_db $build/2_floorplan.odb

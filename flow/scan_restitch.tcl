@@ -197,6 +197,45 @@ foreach domain [lsort -unique $port_domain] {
   set total 0
   foreach unit $sequence { incr total [llength $unit] }
   set count [llength $indices]
+  if {[info exists scan_cut_nearest] && $scan_cut_nearest} {
+    # each cut at the allowed unit boundary nearest its share, before or after it,
+    # so that a run of flops that may not end a chain does not push the cut along
+    set boundaries {}
+    set stitched 0
+    set place 0
+    foreach unit $sequence {
+      incr stitched [llength $unit]
+      incr place
+      if {![dict exists $last_banned [[lindex $unit end] getName]]} { lappend boundaries [list $stitched $place] }
+    }
+    set cuts {}
+    set previous 0
+    for {set part 0} {$part < $count - 1} {incr part} {
+      set target [expr {round(double($part + 1) * $total / $count)}]
+      set best ""
+      foreach boundary $boundaries {
+        lassign $boundary placed place
+        if {$place <= $previous} continue
+        if {$best eq "" || abs($placed - $target) < abs([lindex $best 0] - $target)} { set best $boundary }
+      }
+      lappend cuts [lindex $best 1]
+      set previous [lindex $best 1]
+    }
+    set part 0
+    set chain {}
+    set place 0
+    foreach unit $sequence {
+      lappend chain {*}$unit
+      incr place
+      if {$part < $count - 1 && $place == [lindex $cuts $part]} {
+        dict set new_chains [lindex $indices $part] $chain
+        set chain {}
+        incr part
+      }
+    }
+    dict set new_chains [lindex $indices $part] $chain
+    continue
+  }
   set part 0
   set chain {}
   set stitched 0
@@ -241,7 +280,7 @@ while {[llength $pending]} {
   }
   if {$loaded || $driver eq "NULL"} continue
   set inst [$driver getInst]
-  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
   set input [[$inst findITerm A] getNet]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net

@@ -36,7 +36,7 @@ while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![regexp {^(TIELO|TIEHI|BUF)} [$master getName]]} continue
+    if {![regexp {^(TIELO|TIEHI|BUF)} [$master getName]] || [$inst isDoNotTouch]} continue
     set loaded 0
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} continue
