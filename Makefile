@@ -1,9 +1,16 @@
 FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+
+# settings of a base other than release 1.0 (make FLOW_BASE=base2 ...)
+FLOW_BASE ?=
+ifneq ($(FLOW_BASE),)
+include flow/$(FLOW_BASE)/settings.mk
+endif
 -include model/model.mk
 -include tb/tb.mk
 -include scripts/checks.mk
+-include scripts/spares.mk
 -include tests/front/front.mk
 -include tests/write/write.mk
 -include tests/read/read.mk
@@ -22,12 +29,12 @@ FUNC_SDC := constraints/mgw_func.sdc
 SHIFT_SDC := constraints/mgw_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
 
-.PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco
-.PHONY: all synth floorplan place cts hold-buffers route eco final picture views signoff signoff-run signoff-eco-later model test unit-test ci lec-place lec-place-bad \
+.PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-coverage ci-base2-mutants
+.PHONY: all synth floorplan place cts hold-buffers route eco final picture views signoff signoff-1x signoff-base2-run signoff-run signoff-eco-later model test unit-test ci lec-place lec-place-bad \
         check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
-all: final
+all: final eco-final base2-final
 
 # A stage runs again only when the content of one of its inputs changes: each
 # stage depends on a file of checksums that is rewritten only when they differ.
@@ -39,15 +46,22 @@ $(BUILD)/$(1).sum: $(2) FORCE
 endef
 
 # synthesis
-$(eval $(call inputs,synth,$(DESIGN_JSON) $(RTL) $(FUNC_SDC) $(SYNTH_FILES) tools/tools.mk))
+# A base may add inputs, settings, a first run and a report to synthesis.
+SYNTH_EXTRA ?=
+SYNTH_ENV ?=
+SYNTH_PREPARE ?=
+SYNTH_FINISH ?=
+$(eval $(call inputs,synth,$(DESIGN_JSON) $(RTL) $(FUNC_SDC) $(SYNTH_FILES) tools/tools.mk $(SYNTH_EXTRA)))
 $(BUILD)/1_synth.v: $(BUILD)/synth.sum
 	@mkdir -p $(BUILD)/synth
 	@printf '%s\n' $(RTL) > $(BUILD)/synth/rtl.f
+	$(SYNTH_PREPARE)
 	@echo "synthesis"
 	@start=$$(date +%s); \
 	SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL_LIST=$(BUILD)/synth/rtl.f \
-	SYNTH_TOP=mgw SYNTH_SDC=$(FUNC_SDC) $(call synthesize,$(BUILD)/logs/1_synth.log); \
+	SYNTH_TOP=mgw SYNTH_SDC=$(FUNC_SDC) $(SYNTH_ENV) $(call synthesize,$(BUILD)/logs/1_synth.log); \
 	echo "synthesis took $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/1_synth.time
+	$(SYNTH_FINISH)
 	cp $(BUILD)/synth/mgw.v $@
 synth: $(BUILD)/1_synth.v
 
@@ -286,14 +300,28 @@ check-floorplan-bad: $(BUILD)/3_place.def
 	done
 	@echo "check_floorplan caught every fault of tests/cases/floorplan_bad.tcl"
 
+# Release 2.0 from an empty build folder, with release 1.0's placement for the
+# drop-in checks. The whole sign-off runs beside the layout checks and the views'
+# read-back; the hold check reads its timing.
+SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?= 7
+signoff:
+	rm -rf $(BASE2)
+	$(MAKE) base2-final base2-views place
+	$(MAKE) base2-lec-place base2-check-floorplan base2-check-drop-in base2-check-drop-in-bad
+	$(MAKE) -k -j9 signoff-base2-run base2-checks-layout base2-checks-bad base2-check-views base2-check-views-bad \
+	  base2-spare-mapping
+	$(MAKE) base2-check-hold-inside
+
+signoff-base2-run:
+	signoff run signoff/mgw_base2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
 # Release 1.0 and its ECO, revision 2, from an empty build folder. Each whole
 # sign-off runs beside its layout checks and views' read-back, the second once the
 # first has passed its busiest part, so that the two fit in memory together; the
 # hold checks read their timing.
-SIGNOFF_ARGS ?=
-SIGNOFF_CORES ?= 7
 SIGNOFF_STAGGER ?= 2100
-signoff:
+signoff-1x:
 	rm -rf $(BUILD) $(ECO)
 	$(MAKE) final views
 	$(MAKE) eco-final eco-views
@@ -314,11 +342,12 @@ model:
 test:
 
 # unit benches
-unit-test: front-test write-test read-test mover-test infra-test
+unit-test: front-test write-test read-test mover-test mover-test-rev2 mover-test-fault infra-test
 
-# the checks of a landing, in six parallel lines; each sign-off run has its own folder
+# the checks of a landing, in parallel lines; each sign-off run has its own folder
 ci:
-	$(MAKE) -j6 ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco
+	$(MAKE) -j9 ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-coverage ci-base2-mutants
+	$(MAKE) base2-check-drop-in base2-check-drop-in-bad
 
 ci-bench:
 	signoff run signoff/mgw.toml --only lock,design,bench --out build/signoff/ci-bench
@@ -339,6 +368,26 @@ ci-eco:
 	signoff run signoff/mgw_eco.toml --only design,bench --out build/signoff/ci-eco-bench
 	$(MAKE) eco-bench-rev1
 
+# release 2.0: its configuration's design, bench, coverage and mutants, and its flow
+# through placement with the early sign-off and the checks of a placed layout
+ci-base2:
+	$(MAKE) eco-src
+	signoff run signoff/mgw_base2.toml --only design,bench --out build/signoff/ci-base2-bench
+	$(MAKE) base2-place
+	$(MAKE) base2-lec-place
+	signoff run signoff/mgw_base2.toml --early $(BASE2)/3_place.def --out build/signoff/ci-base2-early
+	$(MAKE) base2-check-floorplan base2-check-floorplan-bad
+	$(MAKE) base2-check-spares base2-check-spares-bad base2-check-gates base2-check-gates-second-bad \
+	  CHECK_DEF=$(BASE2)/3_place.def
+
+ci-base2-coverage:
+	$(MAKE) eco-src
+	signoff run signoff/mgw_base2.toml --only coverage --out build/signoff/ci-base2-coverage
+
+ci-base2-mutants:
+	$(MAKE) eco-src
+	signoff run signoff/mgw_base2.toml --only mutants --out build/signoff/ci-base2-mutants
+
 ci-flow:
 	$(MAKE) place
 	$(MAKE) lec-place
@@ -353,3 +402,6 @@ FORCE:
 # revision 2, made as an ECO on the release
 -include eco/eco.mk
 -include eco/bench.mk
+
+# release 2.0, a new layout of revision 2
+-include flow/base2/base2.mk

@@ -1,23 +1,25 @@
 # targets the sign-off command does not measure, judged on the built layout and netlist
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_THREADS := 2
 CHECK_DEF ?= $(BUILD)/6_final.def
 CHECK_NETLIST ?= $(BUILD)/6_final.v
 CHECK_POWER_DEF ?= $(CHECK_DEF)
 CHECK_DESIGN ?= design.json
+CELL_POWER_LIMIT ?=
 CHECK_CELLS := $(CHECKS)/cells
 CHECK_OPENROAD = timeout 1800 openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_PYTHON = timeout 7200 $(PYTHON)
 
-.PHONY: checks checks-layout checks-bad check-clock-tree check-slvt-share check-gates check-scan-shift check-idle-power \
+.PHONY: checks checks-layout checks-bad check-gates-second-bad check-clock-tree check-slvt-share check-gates check-scan-shift check-idle-power \
         check-clock-tree-bad check-slvt-share-bad check-gates-bad check-scan-shift-bad check-idle-power-bad \
         checks-unreadable cell-table cell-table-bad check-hold-inside check-hold-inside-bad
 
 checks: checks-layout check-hold-inside
 
 # the checks that need the layout and netlist alone
-checks-layout: check-clock-tree check-slvt-share check-gates check-scan-shift check-idle-power
+CHECKS_LAYOUT_EXTRA ?=
+checks-layout: check-clock-tree check-slvt-share check-gates check-scan-shift check-idle-power $(CHECKS_LAYOUT_EXTRA)
 
 # $(call judge,check,command): passes only on exit status 0 with the check's PASS line
 judge = mkdir -p $(CHECKS); $(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
@@ -55,15 +57,21 @@ check-idle-power:
 	@$(call judge,idle_power,$(CHECK_PYTHON) scripts/idle_power.py --netlist $(CHECK_NETLIST) \
 	  --design $(CHECK_DESIGN) \
 	  $(if $(CHECK_POWER_DEF),--def $(CHECK_POWER_DEF)) --sdc $(FUNC_SDC) --folder $(CHECKS)/idle_power \
-	  --cells $(CHECK_CELLS) --threads $(CHECK_THREADS))
+	  --cells $(CHECK_CELLS) --threads $(CHECK_THREADS) $(if $(CELL_POWER_LIMIT),--cell-power-limit $(CELL_POWER_LIMIT)))
 
 # each check fails on its bad case, and on an input that is missing or cannot be parsed
+CHECKS_BAD_EXTRA ?=
 checks-bad: check-clock-tree-bad check-slvt-share-bad check-gates-bad check-scan-shift-bad check-idle-power-bad \
-            check-hold-inside-bad checks-unreadable
+            check-hold-inside-bad checks-unreadable $(CHECKS_BAD_EXTRA)
 
 check-clock-tree-bad:
 	@$(call refuse,clock_tree,checks_clock_tree_detour,CHECK_CASE=tests/cases/checks_clock_tree_detour.tcl \
 	  CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_FOLDER=$(CHECKS)/cases $(CHECK_OPENROAD) scripts/clock_tree.tcl,noc_clk skew)
+
+# a layout with second-level gates: a synchronizer stage moved behind one of them
+check-gates-second-bad:
+	@$(call refuse,gates,checks_gates_sync,CHECK_CASE=tests/cases/checks_gates_sync.tcl \
+	  CHECK_DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/gates.tcl,registers behind second-level gates against the rules)
 
 check-slvt-share-bad:
 	@$(call refuse,slvt_share,checks_slvt_share_swap,CHECK_CASE=tests/cases/checks_slvt_share_swap.tcl \
@@ -118,3 +126,29 @@ cell-table-bad:
 	  --out $(CHECKS)/cases/cell_table.rst 2> $(CHECKS)/cases/cell_table.log; then \
 	  echo "cell_table did not fail on checks_unparsable.v"; exit 1; fi
 	@echo "cell_table fails on checks_unparsable.v: $$(cat $(CHECKS)/cases/cell_table.log)"
+
+# a layout that replaces release 1.0 in the top: outline, pins and macro places as
+# release 1.0's placed layout has them
+DROP_IN_REFERENCE ?= build/mgw/3_place.def
+check-drop-in:
+	@$(call judge,drop_in,$(PYTHON) scripts/drop_in.py --reference $(DROP_IN_REFERENCE) --design $(BUILD)/3_place.def \
+	  --floorplan-log $(BUILD)/logs/2_floorplan.log)
+
+check-drop-in-bad:
+	@mkdir -p $(CHECKS)/cases
+	sed '/^PINS/,/^END PINS/s/( 42 133644 ) N/( 42 133692 ) N/' $(BUILD)/3_place.def > $(CHECKS)/cases/drop_in_pin_moved.def
+	@cmp -s $(BUILD)/3_place.def $(CHECKS)/cases/drop_in_pin_moved.def && { echo "the bad case moved no pin"; exit 1; } || true
+	@$(call refuse,drop_in,drop_in_pin_moved,$(PYTHON) scripts/drop_in.py --reference $(DROP_IN_REFERENCE) \
+	  --design $(CHECKS)/cases/drop_in_pin_moved.def --floorplan-log $(BUILD)/logs/2_floorplan.log,pins differ)
+
+
+# placed standard cells and hold buffers of the final layout against a base's bounds
+MAX_PLACED_CELLS ?=
+MAX_HOLD_BUFFERS ?=
+check-cell-counts:
+	@$(call judge,cell_counts,$(PYTHON) scripts/cell_counts.py --def $(CHECK_DEF) --max-cells $(MAX_PLACED_CELLS) \
+	  --max-hold $(MAX_HOLD_BUFFERS))
+
+check-cell-counts-bad:
+	@$(call refuse,cell_counts,cell_counts_one_hold,$(PYTHON) scripts/cell_counts.py --def $(CHECK_DEF) \
+	  --max-cells $(MAX_PLACED_CELLS) --max-hold 1,hold buffers, limit 1)

@@ -19,6 +19,17 @@ set ungated_groups {
   {APB registers and status} {^u_apb\.|^u_apb_reset_sync\.|^u_cfg_cdc\.|^u_hub\.(drop|err)_(count|event)\y}
 }
 set entry_gates {^u_hub\.g_entry}
+# registers that no gate below a regional gate may clock, and the smallest bank
+set second_level_barred {
+  {synchronizer stage} {sync_stage[12]}
+  {reset synchronizer} {reset_stage[12]|^u_reset_ctrl\.|^u_apb_reset_sync\.}
+  {Gray pointer} {_gray\y}
+  {hub input register} {^u_hub\.in_}
+  {credit counter} {credit}
+  {wake logic or regional enable} {^u_wake\.}
+  {APB register} {^u_apb\.|^u_cfg_cdc\.}
+}
+set second_level_bank 8
 
 # the middle of the south edge, as shares of the die, and the distance from a gate to its root in um
 set middle_share 0.15
@@ -208,6 +219,63 @@ foreach inst $icgs {
   }
 }
 
+# second level: gates that synthesis put behind a regional gate; the RTL's own
+# gates are all named u_icg inside their wrapper
+set second_level {}
+foreach inst $icgs {
+  if {[regional $inst] ne "" || [regexp $entry_gates [$inst getName]]} continue
+  lassign [clock_path [[$inst findITerm CLK] getNet]] port mux above
+  if {[llength $above] != 1 || [regional [lindex $above 0]] eq ""} continue
+  if {[string match *.u_icg [$inst getName]]} continue
+  dict set second_level [$inst getName] [list [regional [lindex $above 0]] 0]
+  set test_net [[$inst findITerm SE] getNet]
+  if {$test_net eq "NULL" || [lindex [clock_path $test_net] 0] ne "scan_en"} {
+    lappend failures "second-level gate [$inst getName]: test enable not on scan_en"
+  }
+  set enable_net [[$inst findITerm ENA] getNet]
+  if {$enable_net eq "NULL"} {
+    lappend failures "second-level gate [$inst getName]: no enable"
+  } else {
+    foreach driver [$enable_net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        lappend failures "second-level gate [$inst getName]: enable tied"
+      }
+    }
+  }
+}
+set barred {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  lassign [clock_path [$clock_pin getNet]] port mux above
+  if {![llength $above] || ![dict exists $second_level [[lindex $above 0] getName]]} continue
+  set gate [[lindex $above 0] getName]
+  dict set second_level $gate [list [lindex [dict get $second_level $gate] 0] [expr {[lindex [dict get $second_level $gate] 1] + 1}]]
+  foreach {label pattern} $second_level_barred {
+    if {[regexp $pattern [$inst getName]]} { lappend barred "[$inst getName] ($label) behind $gate" }
+  }
+}
+set by_region {}
+dict for {gate info} $second_level {
+  lassign $info region bits
+  if {$bits < $second_level_bank} { lappend failures "second-level gate $gate clocks $bits registers, fewer than $second_level_bank" }
+  dict lappend by_region $region $bits
+}
+puts ""
+puts "second-level gates by region"
+puts [format "%-10s %6s %9s %9s %9s" region gates registers smallest largest]
+foreach region [lsort [dict keys $by_region]] {
+  set sizes [lsort -integer [dict get $by_region $region]]
+  puts [format "%-10s %6d %9d %9d %9d" $region [llength $sizes] [tcl::mathop::+ {*}$sizes] [lindex $sizes 0] [lindex $sizes end]]
+}
+if {[llength $barred]} {
+  puts "registers that a second-level gate may not clock: [llength $barred], such as"
+  foreach item [lrange [lsort $barred] 0 9] { puts "  $item" }
+  lappend failures "[llength $barred] registers behind second-level gates against the rules, such as [lindex [lsort $barred] 0]"
+}
+
 # registers and macro clock pins by clock path
 set unplaced {}
 set wrong_unit {}
@@ -238,6 +306,11 @@ foreach inst [$block getInsts] {
     set region ""
     foreach upper $above {
       if {[regional $upper] ne ""} { set region [regional $upper] }
+    }
+    # spare flops sit on a leaf of the region around them, whatever its unit
+    if {[string match spare_* $name] && $region ne ""} {
+      dict incr registers [list "spare flops, $region gate" $port]
+      continue
     }
     if {$region ne ""} {
       set units [lindex $gates [expr {[lsearch -exact $gates $region] + 2}]]
@@ -298,4 +371,4 @@ foreach {pattern region clock units} $gates {
 if {[llength $failures]} {
   verdict 0 [join $failures ", "]
 }
-verdict 1 "six regional gates at their roots, and only the allowed registers ungated"
+verdict 1 "six regional gates at their roots, [dict size $second_level] second-level gates within the rules, and only the allowed registers ungated"

@@ -14,7 +14,7 @@ read_def $def_file
 set block [ord::get_db_block]
 
 proc hold_buffer {inst} {
-  expr {[regexp {^hold[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}
+  expr {[regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}
 }
 
 # kind of each pin at the end of a string of hold buffers

@@ -197,6 +197,8 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--cells", required=True, help="folder of the cell models")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--cell-power-limit", type=float, default=0.0,
+                        help="most standard-cell power under full load at SS, in mW (0: no bound)")
     options = parser.parse_args()
 
     for path in [options.netlist, options.sdc, options.design] + ([options.def_file] if options.def_file else []):
@@ -275,6 +277,7 @@ def main():
         print(f"{'run':<9} {'window ns':>19} {'corner':>7} {'annotated':>9} {'sequential':>11} {'combinational':>13} "
               f"{'clock':>9} {'cells mW':>9} {'macros mW':>9}")
         ratios = {}
+        full_load = {}
         for role, corner in CORNERS.items():
             cells_mw = {}
             for run in RUNS:
@@ -290,6 +293,7 @@ def main():
             if cells_mw["workload"] <= 0:
                 fail(f"no standard-cell power under full load at {corner}")
             ratios[role] = 100.0 * cells_mw["idle"] / cells_mw["workload"]
+            full_load[role] = cells_mw["workload"]
             print(f"idle over full load at {corner}: {ratios[role]:.2f}%")
     except (gate_sim.SimulationError, AttributeError, IndexError) as error:
         fail(f"a power report could not be read: {error}")
@@ -297,6 +301,10 @@ def main():
     text = f"idle over full load is {ratios['slow']:.2f}% at SS ({ratios['typical']:.2f}% at TT), limit {LIMIT_PERCENT:.0f}%"
     if ratios["slow"] > LIMIT_PERCENT:
         fail(text)
+    if options.cell_power_limit > 0:
+        text += f"; full load {full_load['slow']:.2f} mW at SS, limit {options.cell_power_limit:.2f} mW"
+        if full_load["slow"] > options.cell_power_limit:
+            fail(text)
     for run, ok in verdicts.items():
         if not ok:
             fail(f"idle over full load is {ratios['slow']:.2f}% at SS, but the {run} run did not pass on the netlist")
