@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it.
 A second review of the plan added the cases S1 to S5, a review of the
-first signed-off layout (run 008) added C1 to C9, and a review of release 1.0
-added D1 and D2. Each row gives the
+first signed-off layout (run 008) added C1 to C9, a review of release 1.0
+added D1 and D2, the review of the release 2.0 plan added B1 to B6, and a
+review of release 1.1 added E1 and E2. Each row gives the
 failing case, its severity, the fix now in the specification or the reason for
 none, and the test or run that covers it.
 
@@ -219,4 +220,71 @@ none, and the test or run that covers it.
      - The merge writes the header dates as zero (``flow/merge_gds.py``).
      - ``runs/012-eco-revision-2.rst`` (two builds of each layout give the
        same GDS), run 013
-
+   * - B1
+     - A region that is stopped when its domain's reset starts would never be
+       reset, and a slot record left looking open would block the first write
+       request at the FIFO head.
+     - none
+     - No change. The wake logic ORs each domain's reset into every regional
+       enable, so every region runs during reset, and synthesis puts the
+       synchronous reset into each inferred enable (the gate opens while the
+       reset is asserted).
+     - ``make test-random-start-gates`` (reset runs from random start states
+       on release 2.0's netlist) and its bad case; ``make test-random-start``
+   * - B2
+     - A second gate level adds to insertion delay and takes the same amount
+       from the wake path and every regional enable.
+     - medium
+     - Each inferred gate is sized for its bank before the tree is built, and
+       where the tree builder still hangs one buffer below a gate, the gate
+       takes that buffer's place with the size and threshold that keep its
+       bank's arrival (``flow/base2/hook.tcl``).
+     - ``make base2-check-clock-tree``, ``make base2-enable-slack``; run 015
+   * - B3
+     - An outline that follows the smaller netlist moves every NoC pin, and
+       release 2.0 could not replace 1.x in the top.
+     - high
+     - Release 1.0's core, macro places and pins (placed from the committed
+       ``views/mgw.lef``); the starting utilization falls below 54%.
+     - ``[frozen]`` in ``signoff/mgw_base2.toml``, ``make base2-check-drop-in``
+       and its bad case (in CI), the abstract under ``[[rebuilt]]``
+   * - B4
+     - The hold-buffer target could not be met as planned: the macro inputs
+       already take about one string per pin, the 10 ps margin is fixed, and
+       removing feedback muxes shortens paths into gated banks.
+     - medium
+     - The buffers of release 1.0 are classified by cause (``make
+       hold-causes``), and each class is fixed at its cause: delay cells sized
+       for the deficit replace buffer strings in the tree and route stages and
+       after routing. The goal is at most 3,300.
+     - ``make base2-check-cell-counts``; runs 014 and 015
+   * - B5
+     - Spare clusters spread evenly would leave a change the size of
+       revision 2 drawing most gates from 60 to 100 um away.
+     - medium
+     - One full revision 2 mix with 32 SLVT cells at the transform, groups at
+       the walkers' adders, the tag lookup and the hub mux, and 30 clusters on
+       a grid; 32 spare flops.
+     - ``make base2-check-spares`` and its bad cases, ``make
+       base2-spare-mapping``
+   * - B6
+     - An inferred gate's clock arrives before its bank's, so a gate on a bank
+       enabled from an input port or with little setup slack fails setup.
+     - high
+     - No inferred gate on a bank whose enable an input port reaches through
+       logic or whose release 1.0 setup slack was under 100 ps
+       (``flow/base2/gate_rules.py``); the refused banks and their reasons
+       are in the synthesis report.
+     - ``build/base2/reports/1_gate_rules.txt``; sign-off slack of run 015
+   * - E1
+     - The transform's rule that a read error on either beat of a pair gives a
+       scale byte of zero was reached by no test.
+     - medium
+     - Three directed cases in the mover and transform unit bench.
+     - ``make mover-test``, ``make mover-test-fault`` (fails on
+       ``tests/faults/xform_error_scale.patch``)
+   * - E2
+     - Some flow scripts opened with a paragraph that summarized the file.
+     - low
+     - The summaries are removed, and new scripts have none.
+     - commit ``e723f59``

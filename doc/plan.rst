@@ -394,3 +394,109 @@ placement into sixteen chains, each within one clock domain, with lengths
 balanced within 10% in a domain. No chain ends on a synchronizer's first stage.
 The scan ports stand in the RTL with ``scan_out`` tied low and are connected
 by the flow.
+
+Release 2.0
+-----------
+
+Release 2.0 lays out revision 2 again on release 1.0's outline, with clock
+gates inferred below the regional gates, fewer hold buffers and spare cells. It
+is built by ``make base2-final`` into ``build/base2`` from the stages above,
+with the settings of ``flow/base2/``. Figures are those of run 015
+(``runs/015-release-2.0-layout.rst``).
+
+Second-level clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ASAP7 has no enable flop, so a register that holds its value takes a feedback
+mux and a clock edge every cycle that its region runs. Synthesis turns the
+enable of each bank of 8 to 32 flops that share one into a gate of the kit
+(``ICGx2`` in the netlist, resized by the layout). Synthesis runs twice. The
+first run gates freely, and ``flow/base2/gate_rules.py`` refuses a bank when:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+   * - its gate is not clocked by one of the six regional gates
+     - the hub input register, wake logic, credit counters and APB registers
+       stay ungated
+   * - it holds a synchronizer stage, reset synchronizer, Gray pointer, hub
+       input register, credit counter, wake register or APB register
+     - a synchronizer chain is only flops, and a region must see its own wake
+       term on the next edge
+   * - an input port reaches its enable through logic
+     - the gate's clock arrives before its bank's, so the enable has less time
+   * - one of its registers had less than 100 ps of setup slack in release 1.0
+     - as above; the slack of every register word is committed in
+       ``flow/base2/release1_slack.tsv``, written by ``make
+       base2-release1-slack`` from release 1.0's routed layout
+   * - (no rule) its bits stay behind the multiplexer of the second run
+     - the second run excepts every register word outside the accepted banks
+
+The test enable of each inferred gate is ``scan_en``, connected by the
+floorplan, and the synchronous reset is part of each enable. The first run
+inferred 398 gates for 10,815 bits; 18 banks of 430 bits were refused, all for
+release 1.0 slack under 100 ps, and the second run gave 382 gates for 10,508 of
+21,680 flops (48.5%). Synthesis writes both tables
+(``build/base2/reports/1_gate_rules.txt`` and ``1_gates.txt``).
+
+In the tree, each gate is sized for its bank before the tree is built, so that
+it drives the bank as a leaf buffer would. The builder still hangs one cluster
+buffer below most gates. Where a gate drives one buffer alone, the buffer goes
+and the gate takes its place, with the size and threshold whose arrival at the
+bank is nearest to the buffer's, so that the stage count does not grow and the
+balance holds.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Release 1.0 has 4,121 hold buffers: 2,906 from the tree stage, 1,051 from the
+route stage and 164 from the rounds on the extracted wires (run 014). Most are
+strings of the smallest buffer, about 13 ps each at FF, three or four to an end.
+Release 2.0 frees the kit's delay cells (``HB1xp67`` to ``HB4xp67``, 11 to 34 ps
+at FF) for hold repair, so that one cell sized for the deficit replaces a
+string. The route stage repairs hold only where it fails on the global routes,
+and the rounds on the extracted wires give each end the delay cells for its
+deficit with the 15 ps margin.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/base2/spares.tcl`` places 1,430 spare cells (101.4 um2) after the scan
+swap and before global placement, fixed and named ``spare_*``, all inputs tied
+low through tie cells of their cluster (at most four inputs each) and outputs
+open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place
+     - Cells
+   * - revision 2 mix
+     - at the transform, (72.2, 108.3) um
+     - 147 gates, 32 of them SLVT, 2 flops
+   * - local groups
+     - the two walkers' adders, the tag lookup and the hub mux
+     - 36 or 37 gates each
+   * - grid
+     - 30 clusters on a 5 by 6 grid
+     - 19 or 20 gates and one flop each
+   * - spare flops
+     - with the clusters, clock pin on the leaf of the region around them,
+       D tied low
+     - 32 ``DFFHQNx1`` (no scan)
+
+The revision 2 change (147 gates) maps onto the spares within 30 um of the
+transform, each by its own kind (``make base2-spare-mapping``). A grid
+neighbourhood takes a change of up to 19 gates of these kinds. Release 1.0's
+placement set the group places, and the spare check measures them again on
+each layout.
+
+Utilization
+~~~~~~~~~~~
+
+The core is release 1.0's, 148.23 x 222.48 um, so the die, macro places, pins
+and grid repeat. The smaller netlist starts at 50.0% instead of 54%, and the
+room goes to the spares and to hold and repair buffers.

@@ -17,10 +17,11 @@ report_worst_slack -min >> $build/reports/5_1_grt_slack.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup
+set hold_margin 10
 if {[llength [info procs route_before_hold]]} {
   route_before_hold
 }
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -145,8 +145,12 @@ proc cts_before_hold {} {
   }
 }
 
+# On the global routes hold is repaired only where it fails; the margin is left to
+# the rounds on the extracted wires, which size each string for its deficit, since
+# a margin here on estimated wires buffered many ends that the extraction passes.
 proc route_before_hold {} {
   unset_dont_use {HB*xp67_ASAP7_75t_*}
+  set ::hold_margin 0
 }
 
 # delay cells for a hold deficit in ps after routing, and their delay at FF: the
