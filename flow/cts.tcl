@@ -229,6 +229,9 @@ report_worst_slack -min >> $build/reports/4_cts_before_repair.rpt
 # setup, then hold at both corners
 # Each macro input wants about 50 ps of hold; the margin covers the difference
 # between the estimate and the extracted wires.
+if {[llength [info procs cts_before_repair]]} {
+  cts_before_repair
+}
 repair_timing -setup
 if {[llength [info procs cts_before_hold]]} {
   cts_before_hold

@@ -119,6 +119,14 @@ start = "build/mgw/3_place.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.0 is a drop-in replacement for release 1.x: the abutting router meets the same pins on the same outline"
 
+# the transform's scale byte of a pair with a read error: the mover bench must fail
+# on a copy whose transform keeps the computed scale
+[[fault]]
+name = "xform_error_scale"
+patch = "tests/faults/xform_error_scale.patch"
+command = "make mover-test"
+says = "scale byte 1 of the failed pair is"
+
 # read and transform latency as release 1.0 measured them
 [[goal]]
 figure = "bench_read_latency_cycles"

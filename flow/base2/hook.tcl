@@ -135,22 +135,28 @@ proc mean_clock_arrival {iterms} {
 
 # Hold repair may take the kit's delay cells, so that one cell sized for the
 # deficit replaces a chain of buffers, most of all at the macro inputs.
-# With the delay cells free, hold repair also removes buffers it finds on data
-# paths, and the scan clock's balance buffers are data in the functional mode, so
-# they are held.
+# Timing repair after the tree removes buffers that it finds on data paths, and the
+# scan clock's balance buffers are data in the functional mode, so they are held.
+proc cts_before_repair {} {
+  set balance [get_cells -quiet clkbuf_scan_*]
+  if {![llength $balance]} { error "no scan clock balance buffers before timing repair" }
+  set_dont_touch $balance
+  foreach cell $balance { [sta::sta_to_db_inst $cell] setDoNotTouch 1 }
+}
+
 proc cts_before_hold {} {
+  if {![llength [get_cells -quiet clkbuf_scan_*]]} { error "the scan clock balance buffers are gone" }
   unset_dont_use {HB*xp67_ASAP7_75t_*}
-  foreach inst [$::block getInsts] {
-    if {[string match clkbuf_scan_* [$inst getName]]} { $inst setDoNotTouch 1 }
-  }
 }
 
 # On the global routes hold is repaired only where it fails; the margin is left to
-# the rounds on the extracted wires, which size each string for its deficit, since
-# a margin here on estimated wires buffered many ends that the extraction passes.
+# the rounds on the extracted wires, which size each string for its deficit. At a
+# margin of 0 the repair still pads ends that meet hold narrowly (1,076 cells in
+# run 015's first build), which a margin just under 0 leaves out.
 proc route_before_hold {} {
+  if {![llength [get_cells -quiet clkbuf_scan_*]]} { error "the scan clock balance buffers are gone" }
   unset_dont_use {HB*xp67_ASAP7_75t_*}
-  set ::hold_margin 0
+  set ::hold_margin -0.1
 }
 
 # delay cells for a hold deficit in ps after routing, and their delay at FF: the
