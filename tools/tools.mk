@@ -29,6 +29,10 @@ simulate = $(SIM) sim --threads 1 --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&
 # $(call simulate_random_start,top,arguments,log,seed,module): the module starts from random two-state values
 simulate_random_start = $(SIM) sim --threads 1 --timescale 1ns/1ps --top $(1) --two-state=random:$(4) --two-state-module $(5) $(2) > $(3) 2>&1
 
+# $(call simulate_gates_random_start,top,arguments,log,seed,module): a netlist run without the cell models'
+# specify blocks, from random two-state values of the module and of the state inside its cells
+simulate_gates_random_start = $(call simulate_random_start,$(1),-nospecify $(2),$(3),$(4),$(5))
+
 # every tool above must be on the path before a run starts
 .PHONY: tools-present
 tools-present:
