@@ -16,6 +16,7 @@ endif
 -include tests/read/read.mk
 -include tests/mover/mover.mk
 -include tests/infra/infra.mk
+-include tests/gates/gates.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export BUILD := build/mgw
@@ -29,7 +30,8 @@ FUNC_SDC := constraints/mgw_func.sdc
 SHIFT_SDC := constraints/mgw_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
 
-.PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-coverage ci-base2-mutants
+.PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-bench ci-base2-mutants ci-base2-lec \
+        ci-base2-early ci-base2-placed
 .PHONY: all synth floorplan place cts hold-buffers route eco final picture views signoff signoff-1x signoff-base2-run signoff-run signoff-eco-later model test unit-test ci lec-place lec-place-bad \
         check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
@@ -41,8 +43,7 @@ all: final eco-final base2-final
 define inputs
 $(BUILD)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # synthesis
@@ -346,7 +347,8 @@ unit-test: front-test write-test read-test mover-test mover-test-rev2 mover-test
 
 # the checks of a landing, in parallel lines; each sign-off run has its own folder
 ci:
-	$(MAKE) -j9 ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-coverage ci-base2-mutants
+	$(MAKE) eco-src
+	$(MAKE) -j9 ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-bench ci-base2-mutants
 	$(MAKE) base2-check-drop-in base2-check-drop-in-bad
 
 ci-bench:
@@ -372,17 +374,23 @@ ci-eco:
 # through placement with the early sign-off and the checks of a placed layout
 ci-base2:
 	$(MAKE) eco-src
-	signoff run signoff/mgw_base2.toml --only design,bench --out build/signoff/ci-base2-bench
 	$(MAKE) base2-place
+	$(MAKE) -k -j4 ci-base2-lec ci-base2-early ci-base2-placed test-random-start-gates test-random-start-gates-bad
+
+ci-base2-lec:
 	$(MAKE) base2-lec-place
+
+ci-base2-early:
 	signoff run signoff/mgw_base2.toml --early $(BASE2)/3_place.def --out build/signoff/ci-base2-early
+
+ci-base2-placed:
 	$(MAKE) base2-check-floorplan base2-check-floorplan-bad
 	$(MAKE) base2-check-spares base2-check-spares-bad base2-check-gates base2-check-gates-second-bad \
 	  CHECK_DEF=$(BASE2)/3_place.def
 
-ci-base2-coverage:
+ci-base2-bench:
 	$(MAKE) eco-src
-	signoff run signoff/mgw_base2.toml --only coverage --out build/signoff/ci-base2-coverage
+	signoff run signoff/mgw_base2.toml --only design,bench,coverage --out build/signoff/ci-base2-bench
 
 ci-base2-mutants:
 	$(MAKE) eco-src

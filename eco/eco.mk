@@ -18,8 +18,7 @@ endef
 
 $(ECO)/src.sum: $(ECO_PATCHES) $(ECO_SOURCES) design.json eco/design_copy.py FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # revision 2
 $(ECO)/src/design.json: $(ECO)/src.sum
@@ -32,15 +31,14 @@ $(ECO)/rev1/design.json: $(ECO)/src.sum
 eco-rev1-src: $(ECO)/rev1/design.json
 
 # The ECO stages are defined only where the build folder is the release's, so that
-# a make of the views with BUILD=$(ECO) sees the generic rules alone.
-ifneq ($(BUILD),$(ECO))
+# a make of the views with BUILD=$(ECO), or of another base, sees the generic rules alone.
+ifeq ($(BUILD),build/mgw)
 
 # $(call eco_inputs,name,files): a file of checksums, rewritten only when they differ
 define eco_inputs
 $(ECO)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 ECO_RTL := $(addprefix $(ECO)/src/,$(RTL))

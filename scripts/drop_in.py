@@ -25,7 +25,11 @@ def read_def(path):
         words = line.split()
         if len(words) > 2 and words[0] == "-" and words[2].startswith(("fakeram", "fakeregfile")):
             macros[words[1]] = " ".join(words[2:])
-    pin_list = [block.strip() for block in re.split(r"\n(?=    - )", pins.group(1)) if block.strip()]
+    # A pin's status only tells a placer whether it may move the pin, and the net
+    # behind it is the netlist's; its name, direction, layer, shape and place are compared.
+    pin_text = re.sub(r"\+ (PLACED|FIXED) \(", "+ PLACED (", pins.group(1))
+    pin_text = re.sub(r" \+ NET \S+", "", pin_text)
+    pin_list = [block.strip() for block in re.split(r"\n(?=    - )", pin_text) if block.strip()]
     return die.group(0), pin_list, macros
 
 
