@@ -7,6 +7,13 @@ set follower [scan_followers $flops $domain_of_inst]
 set units [scan_units $flops $domain_of_inst $follower]
 set total [llength $flops]
 set chains_of [scan_chain_counts $units $total $scan_chains]
+set last_banned {}
+if {[info exists scan_end_rule] && $scan_end_rule} {
+  set last_banned [scan_first_stages $flops $domain_of_inst]
+  foreach inst $flops {
+    if {[string match *stage1* [$inst getName]]} { dict set last_banned [$inst getName] $inst }
+  }
+}
 
 # each domain is cut into strips of equal flop count from west to east; each chain
 # runs north along the west half of its strip and back south along the east half
@@ -21,6 +28,10 @@ foreach domain [lsort [dict keys $units]] {
     set half [expr {[llength $part] / 2}]
     set order [concat [lsort -integer -index 1 [lrange $part 0 [expr {$half - 1}]]] \
                       [lsort -integer -decreasing -index 1 [lrange $part $half end]]]
+    # a unit that may not end a chain moves from the end of the chain to its start
+    for {set turn 0} {$turn < [llength $order] && [dict exists $last_banned [[lindex $order end 2 end] getName]]} {incr turn} {
+      set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+    }
     set chain {}
     foreach unit $order { lappend chain {*}[lindex $unit 2] }
     stitch_chain $block $index $chain

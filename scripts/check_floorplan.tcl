@@ -55,8 +55,12 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
-verdict utilization [expr {$utilization >= 0.52 && $utilization <= 0.64}] \
-  [format "cells and macros fill %.1f%% of the core (54%% at the floorplan, up to 64%% after repair)" [expr {100 * $utilization}]]
+# a base on release 1.0's outline starts lower, and gives its own range
+set utilization_range {0.52 0.64}
+if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) ne ""} { set utilization_range $::env(CHECK_UTILIZATION) }
+lassign $utilization_range low high
+verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
+  [format "cells and macros fill %.1f%% of the core (%.0f%% to %.0f%% after repair)" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
 
 # macros
 set regfiles {}

@@ -5,8 +5,10 @@ set core_size {148.23 222.48}
 set pin_lef views/mgw.lef
 
 # The banks behind inferred gates share a leaf, so a run of first stages can sit
-# where a chain would be cut; the cut then goes to the nearest allowed place.
+# where a chain would be cut; the cut then goes to the nearest allowed place. The
+# placement stitch, too, ends no chain on a synchronizer's first stage.
 set scan_cut_nearest 1
+set scan_end_rule 1
 
 # pins as the committed abstract of release 1.0 has them
 proc place_block_pins {} {

@@ -31,3 +31,6 @@ CHECKS_LAYOUT_EXTRA := check-cell-counts check-spares
 # hand-off views: the small text views are committed in views/base2, but for the
 # abstract, which equals release 1.0's views/mgw.lef
 VIEWS_COMMITTED_DIR := views/base2
+
+# the placed design on release 1.0's outline starts near 50%
+export CHECK_UTILIZATION := 0.45 0.64
