@@ -11,6 +11,7 @@ endif
 -include tb/tb.mk
 -include scripts/checks.mk
 -include scripts/spares.mk
+-include scripts/hold_causes.mk
 -include tests/front/front.mk
 -include tests/write/write.mk
 -include tests/read/read.mk

@@ -451,14 +451,86 @@ balance holds.
 Hold buffers
 ~~~~~~~~~~~~
 
-Release 1.0 has 4,121 hold buffers: 2,906 from the tree stage, 1,051 from the
-route stage and 164 from the rounds on the extracted wires (run 014). Most are
-strings of the smallest buffer, about 13 ps each at FF, three or four to an end.
-Release 2.0 frees the kit's delay cells (``HB1xp67`` to ``HB4xp67``, 11 to 34 ps
-at FF) for hold repair, so that one cell sized for the deficit replaces a
-string. The route stage repairs hold only where it fails on the global routes,
-and the rounds on the extracted wires give each end the delay cells for its
-deficit with the 15 ps margin.
+Release 1.0 has 4,121 hold buffers in 1,804 strings: 2,906 from the tree
+stage, 1,051 from the route stage and 164 from the rounds on the extracted
+wires. ``make hold-causes`` times the worst path through each string with the
+string's buffers taken out, in both modes at SS and FF on sign-off's
+extraction, and gives the string one class. The rules are applied in order:
+a buffer of the rounds after routing is ``after routing``, a string that ends
+at a macro pin is ``macro input``, one that meets hold without its buffers is
+``10 ps margin``, one that would meet the margin with the clock skew between
+its launch and capture taken away is ``leaf group skew``, and the rest is
+``short path``. Figures from run 014 on release 1.0's routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Strings
+     - Tree, route, after routing
+     - Fix
+   * - macro input
+     - 1,926
+     - 768
+     - 1,627, 299, 0
+     - one delay cell per pin for its deficit, and the macro clock earlier
+   * - short path
+     - 1,137
+     - 358
+     - 898, 239, 0
+     - tree balance where the skew is part of the deficit
+   * - leaf group skew
+     - 488
+     - 175
+     - 335, 153, 0
+     - tree balance
+   * - 10 ps margin
+     - 406
+     - 379
+     - 46, 360, 0
+     - none (the margin is a limit)
+   * - after routing
+     - 164
+     - 124
+     - 0, 0, 164
+     - tree balance for the few that skew binds
+
+Every short-path and leaf-group-skew string starts at an input port, whose
+hold is timed against the clock latency of the capturing register. The macro
+inputs need 19.1 ps of delay at the median pin and 56.1 ps at most, which the
+strings give with two buffers at the median and seven at most, while one
+``HB3xp67`` or ``HB4xp67`` (35.6 or 45.8 ps at FF) covers most of them. Eleven
+of the fourteen macro clock pins could take the whole deficit by an earlier
+clock within the 80 ps skew limit, and the three others up to the limit.
+
+The script's estimate, with what each fix removes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Buffers removed
+   * - tree balance (skew left only to OCV below the common point)
+     - 829
+   * - one delay cell per macro input
+     - 1,067
+   * - macro clock earlier, within the skew limit
+     - 737
+   * - feedback multiplexers taken from the 12,436 registers that the rules
+       would gate (10.5 ps at FF on the median path into such a D pin; no D
+       pin falls under 10 ps)
+     - 0 added
+   * - left
+     - 1,488
+
+The goal of release 2.0 is therefore 1,488 hold buffers, within the bound of
+3,300. Release 2.0 frees the kit's delay cells (``HB1xp67`` to ``HB4xp67``, 11
+to 34 ps at FF) for hold repair, so that one cell sized for the deficit
+replaces a string. The route stage repairs hold only where it fails on the
+global routes, and the rounds on the extracted wires give each end the delay
+cells for its deficit with the 15 ps margin. The macro clock pins keep the tree
+builder's arrival, so the 737 buffers of that fix are not recovered (run 015).
 
 Spare cells
 ~~~~~~~~~~~
