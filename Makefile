@@ -6,6 +6,7 @@ include tools/tools.mk
 FLOW_BASE ?=
 ifneq ($(FLOW_BASE),)
 include flow/$(FLOW_BASE)/settings.mk
+-include flow/$(FLOW_BASE)/checks.mk
 endif
 -include model/model.mk
 -include tb/tb.mk
@@ -31,7 +32,7 @@ FUNC_SDC := constraints/mgw_func.sdc
 SHIFT_SDC := constraints/mgw_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
 
-.PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-bench ci-base2-mutants ci-base2-lec \
+.PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-bench ci-base2-mutants \
         ci-base2-early ci-base2-placed
 .PHONY: all synth floorplan place cts hold-buffers route eco final picture views signoff signoff-1x signoff-base2-run signoff-run signoff-eco-later model test unit-test ci lec-place lec-place-bad \
         check-floorplan check-floorplan-bad clean FORCE
@@ -303,17 +304,19 @@ check-floorplan-bad: $(BUILD)/3_place.def
 	@echo "check_floorplan caught every fault of tests/cases/floorplan_bad.tcl"
 
 # Release 2.0 from an empty build folder, with release 1.0's placement for the
-# drop-in checks. The whole sign-off runs beside the layout checks and the views'
-# read-back; the hold check reads its timing.
+# drop-in checks. The whole sign-off runs beside the equivalence check, the layout
+# checks and the views' read-back; the hold check reads its timing. The equivalence
+# check of release 2.0 ends without an answer (README), so the hold check runs after
+# a failing check too.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 7
 signoff:
 	rm -rf $(BASE2)
 	$(MAKE) base2-final base2-views place
-	$(MAKE) base2-lec-place base2-check-floorplan base2-check-drop-in base2-check-drop-in-bad
-	$(MAKE) -k -j9 signoff-base2-run base2-checks-layout base2-checks-bad base2-check-views base2-check-views-bad \
-	  base2-spare-mapping
-	$(MAKE) base2-check-hold-inside
+	$(MAKE) base2-check-floorplan base2-check-drop-in base2-check-drop-in-bad
+	@status=0; $(MAKE) -k -j9 signoff-base2-run base2-lec-place base2-checks-layout base2-checks-bad base2-check-views \
+	  base2-check-views-bad base2-spare-mapping base2-enable-slack || status=$$?; \
+	$(MAKE) base2-check-hold-inside || status=1; exit $$status
 
 signoff-base2-run:
 	signoff run signoff/mgw_base2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
@@ -372,14 +375,13 @@ ci-eco:
 	$(MAKE) eco-bench-rev1
 
 # release 2.0: its configuration's design, bench, coverage and mutants, and its flow
-# through placement with the early sign-off and the checks of a placed layout
+# through placement with the early sign-off and the checks of a placed layout. The
+# equivalence check of its placed netlist ends without an answer, so make signoff
+# runs it and CI does not (README).
 ci-base2:
 	$(MAKE) eco-src
 	$(MAKE) base2-place
-	$(MAKE) -k -j4 ci-base2-lec ci-base2-early ci-base2-placed test-random-start-gates test-random-start-gates-bad
-
-ci-base2-lec:
-	$(MAKE) base2-lec-place
+	$(MAKE) -k -j4 ci-base2-early ci-base2-placed test-random-start-gates test-random-start-gates-bad
 
 ci-base2-early:
 	signoff run signoff/mgw_base2.toml --early $(BASE2)/3_place.def --out build/signoff/ci-base2-early

@@ -104,6 +104,9 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_p
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || $iterm eq ""} continue
   lassign [[$iterm getInst] getLocation] x y
+  if {[llength [info procs hold_place]]} {
+    lassign [hold_place $iterm] x y
+  }
   set driver_net [$iterm getNet]
   $iterm disconnect
   for {set step 0} {$step < $count} {incr step} {

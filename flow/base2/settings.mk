@@ -18,16 +18,6 @@ SYNTH_PREPARE = @echo "synthesis with free gating"; mkdir -p $(BUILD)/synth_free
 SYNTH_FINISH = @$(PYTHON) flow/base2/gate_rules.py summary --netlist $(BUILD)/synth/mgw.v \
   --registers $(BUILD)/synth/registers.tsv --lef $(BASE2_GATE_LEF) --report $(BUILD)/reports/1_gates.txt
 
-# own checks of the build
-CHECKS := $(BUILD)/checks
-CHECK_DESIGN := build/eco/src/design.json
-SIGNOFF_RUN := build/signoff/mgw-base2
-CHECKS_BAD_EXTRA := check-gates-second-bad check-cell-counts-bad check-spares-bad
-CELL_POWER_LIMIT := 20.5
-MAX_PLACED_CELLS := 77500
-MAX_HOLD_BUFFERS := 3300
-CHECKS_LAYOUT_EXTRA := check-cell-counts check-spares
-
 # hand-off views: the small text views are committed in views/base2, but for the
 # abstract, which equals release 1.0's views/mgw.lef
 VIEWS_COMMITTED_DIR := views/base2
