@@ -138,6 +138,13 @@ figure = "bench_transform_latency_cycles"
 min = 13
 max = 13
 
+# standard-cell power at the workload at most 20.5 mW, 15% below release 1.0's 24.15 mW;
+# both are read from the power check's instance table (TT), to which the ten macros add
+# 51.0 mW in either release (their Liberty power and the specification's 20 mW)
+[[goal]]
+figure = "power_mw"
+max = 71.5
+
 # hand-off views of release 2.0: the small text views are committed in views/base2/,
 # and make base2-views writes them afresh into the build. The abstract must equal
 # release 1.0's committed one.

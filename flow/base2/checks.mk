@@ -5,7 +5,6 @@ CHECKS := $(BUILD)/checks
 CHECK_DESIGN := build/eco/src/design.json
 SIGNOFF_RUN := build/signoff/mgw-base2
 CHECKS_BAD_EXTRA := check-gates-second-bad check-cell-counts-bad check-spares-bad
-CELL_POWER_LIMIT := 20.5
 MAX_PLACED_CELLS := 77500
 MAX_HOLD_BUFFERS := 1488
 CHECKS_LAYOUT_EXTRA := check-cell-counts check-spares
