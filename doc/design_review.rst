@@ -239,7 +239,9 @@ none, and the test or run that covers it.
        where the tree builder still hangs one buffer below a gate, the gate
        takes that buffer's place with the size and threshold that keep its
        bank's arrival (``flow/base2/hook.tcl``).
-     - ``make base2-check-clock-tree``, ``make base2-enable-slack``; run 015
+     - ``make base2-check-clock-tree`` (``noc_clk`` 299.7 ps insertion, 52.7
+       ps skew), ``make base2-enable-slack`` (every enable at least 146.3 ps,
+       wake paths at least 230.5 ps at SS); run 015
    * - B3
      - An outline that follows the smaller netlist moves every NoC pin, and
        release 2.0 could not replace 1.x in the top.
@@ -254,10 +256,15 @@ none, and the test or run that covers it.
        removing feedback muxes shortens paths into gated banks.
      - medium
      - The buffers of release 1.0 are classified by cause (``make
-       hold-causes``), and each class is fixed at its cause: delay cells sized
+       hold-causes``: 1,926 at macro inputs, 1,137 on short paths, 488 for
+       leaf group skew, 406 for the margin, 164 after routing), and the
+       estimate of the planned fixes sets the goal at 1,488. Delay cells sized
        for the deficit replace buffer strings in the tree and route stages and
-       after routing. The goal is at most 3,300.
-     - ``make base2-check-cell-counts``; runs 014 and 015
+       after routing, which takes release 2.0 to 2,261. The macro clock is not
+       moved earlier, which the same script puts at 810 more, so the goal is
+       missed and listed.
+     - ``make base2-check-cell-counts`` (fails on the goal), ``make
+       hold-causes`` on both releases; runs 014 and 015
    * - B5
      - Spare clusters spread evenly would leave a change the size of
        revision 2 drawing most gates from 60 to 100 um away.
@@ -275,7 +282,8 @@ none, and the test or run that covers it.
        logic or whose release 1.0 setup slack was under 100 ps
        (``flow/base2/gate_rules.py``); the refused banks and their reasons
        are in the synthesis report.
-     - ``build/base2/reports/1_gate_rules.txt``; sign-off slack of run 015
+     - ``build/base2/reports/1_gate_rules.txt`` (18 banks refused); sign-off
+       slack of run 015
    * - E1
      - The transform's rule that a read error on either beat of a pair gives a
        scale byte of zero was reached by no test.

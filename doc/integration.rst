@@ -30,6 +30,63 @@ text views are committed in ``views/rev2/``. For an integrator:
 * The netlist, the SPEF, the database and the GDS change with the ECO's cells.
 
 
+Release 2.0
+-----------
+
+Release 2.0 is revision 2 laid out again on release 1.0's floorplan, with
+second-level clock gates, fewer hold buffers and spare cells
+(``doc/plan.rst``). It replaces either 1.x release in the top without a change
+there. Its views are built by ``make base2-views`` into
+``build/base2/views/``, and the small text views are committed in
+``views/base2/``. For an integrator:
+
+* The outline, the pins with their order, layers and shapes, the supply pins
+  on the M7 straps and the grid below them are release 1.0's. The abstract
+  that release 2.0's layout writes is byte for byte ``views/mgw.lef``, and its
+  sign-off configuration proves it (``[[rebuilt]]``) together with the frozen
+  ports, pins, pin order and outline against release 1.0's layout.
+* The SDCs of both modes give release 1.0's port delays. They name other
+  reference pins for them, because the registers behind those pins changed.
+* The clock tree is new. The latest arrival on ``noc_clk`` grows by 16.7 ps at
+  SS and 8.1 ps at FF, and ``scan_clk`` reaches the ``mem_clk`` and ``apb_clk``
+  registers earlier. The top balances its clocks with the figures below and
+  ``views/base2/mgw_clock_tree.rpt``.
+* The timing models, netlist, SPEF, database and GDS are new. The netlist holds
+  1,430 spare cells named ``spare_*``, whose inputs are tied and outputs open;
+  they belong to the block and are not to be removed.
+* Power at the workload is 68.1 mW at TT by the sign-off's measure (release
+  1.0: 75.18 mW). The standard cells take 17.09 mW (24.15 mW in release 1.0)
+  and the ten macros 50.99 mW, their Liberty power and the specification's 20
+  mW as before. The static drop is 2.41% (16.8 mV) on VSS and 2.12% on VDD,
+  at a register file of the read buffer (``u_read.g_buffer[1]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - SS earliest, latest (ps)
+     - FF earliest, latest (ps)
+     - Release 1.0, SS / FF latest (ps)
+   * - ``noc_clk``
+     - func
+     - 206.4, 295.5
+     - 126.7, 188.2
+     - 278.8 / 180.1
+   * - ``mem_clk``
+     - func
+     - 154.4, 204.9
+     - 101.0, 131.4
+     - 203.2 / 134.2
+   * - ``scan_clk``
+     - shift
+     - 205.5, 293.7
+     - 126.0, 186.7
+     - 292.9 / 188.2
+
+Figures of release 2.0 are from the second build of run 015
+(``runs/015-release-2.0-layout.rst``) and its views.
+
 The small text views are committed in ``views/``. Sign-off's ``rebuilt`` check
 proves each equal to a fresh ``make views``. The others are built into
 ``build/mgw/views/`` and are listed with their SHA-256 sums in the release
