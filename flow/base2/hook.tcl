@@ -179,7 +179,7 @@ proc hold_cells {deficit} {
   }
 }
 
-# A macro's origin lies up to 60 um from its input pins, and a delay cell placed
+# A macro's origin lies up to 76 um from its input pins, and a delay cell placed
 # there drove the wire to the pin at 0.325 ns of slew (limit 0.32) in run 015's
 # first sign-off. Delay cells go to the pin itself.
 proc hold_place {iterm} {
