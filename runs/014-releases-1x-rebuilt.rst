@@ -41,31 +41,37 @@ leave the 1.x line as it was.
 Sign-off
 --------
 
-Neither whole sign-off reached its verdict in this session. Release 1.0's
-(``signoff/mgw.toml``, from 14:12) passed 24 checks, none failed, and was
-stopped at 15:58 while its clock audit (``exceptions``), which took about 100
-minutes a mode in earlier runs, was still at work; ``goals``, ``faults`` and
-``record`` come after it. Revision 2's (``signoff/mgw_eco.toml``, from 14:47)
-passed 15 checks, none failed, and was stopped at 15:17. Both were stopped to
-give the memory to release 2.0's sign-off (run 015) and to the CI rehearsal,
-after the machine had run out of memory twice. Items as printed, with the
-seconds from each run's start::
+The first whole sign-offs of ``make signoff-1x`` did not reach their verdicts.
+Release 1.0's (``signoff/mgw.toml``, from 14:12) passed 24 checks, none
+failed, and was stopped at 15:58 in its clock audit (``exceptions``), and
+revision 2's (``signoff/mgw_eco.toml``, from 14:47) passed 15 checks, none
+failed, and was stopped at 15:17. Both were stopped to give the memory to
+release 2.0's sign-off (run 015) and to the CI rehearsal, after the machine had
+run out of memory twice.
 
-    mgw        lock 3 of 3, rebuilt 9 of 9, size 2 of 2 (101 s), placement 4 of 4,
-               structure 7 of 7, design 14 of 14, grid 7 of 7, lvs 7 of 7 (562 s),
-               crossings 10 of 10, bench 18 of 18 (1751 s), equiv 6 of 6, rtl 6 of 6,
-               electrical 13 of 13, parasitics 3 of 3, corners 11 of 11,
-               slack 36 of 36 (1922 s), macros 11 of 11, coverage 3 of 3,
-               routing 6 of 6, gatesim 24 of 24, power 5 of 5, drc 3 of 3,
-               ir 2 of 2 (3001 s), mutants 2 of 2 (3194 s)
-    mgw-rev2   lock 2 of 2, rebuilt 9 of 9, placement 4 of 4, size 2 of 2, grid 7 of 7,
-               structure 7 of 7, design 14 of 14, frozen 7 of 7 (351 s), equiv 6 of 6,
-               lvs 7 of 7, electrical 13 of 13, parasitics 3 of 3, corners 11 of 11,
-               slack 36 of 36 (1054 s), crossings 10 of 10 (1180 s)
+Release 1.0's whole sign-off was then run again on the same build, ``make -k
+signoff-run signoff-eco-later SIGNOFF_CORES=5`` in the clone from 16:19 to
+17:44, beside release 2.0's sign-offs (runs 015 and 016); the line of revision
+2, which waited 35 minutes before it would start, was stopped at 16:50 to
+leave the machine to release 2.0's release run::
 
-The layouts are the files that passed the release runs 011 and 013. The
-recorded run of both sign-offs that this rebuild calls for is still to be
-made.
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      9 of 9 items passed, 11 s
+    PASS  lvs          7 of 7 items passed, 295 s
+    PASS  bench        18 of 18 items passed, 1792 s
+    PASS  slack        36 of 36 items passed, 1873 s
+    PASS  power        5 of 5 items passed, 1892 s
+    PASS  ir           2 of 2 items passed, 2208 s
+    PASS  drc          3 of 3 items passed, 3286 s
+    PASS  mutants      2 of 2 items passed, 3679 s
+    PASS  exceptions   3 of 3 items passed, 5043 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS mgw: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its worst slacks per mode and corner are in run 015's tables. Revision 2's
+whole sign-off on this rebuild is still to be run; its layout is the one that
+passed in the release run 013.
 
 The views' read-back of both releases passed with its bad cases failing, and
 release 1.0's own layout checks and bad cases passed.
