@@ -7,7 +7,8 @@ reports unless the row names the sign-off run. Area is the standard-cell and
 macro area from ``report_design_area``, and cells are placed standard cells
 without taps, fill and decap. A dash marks a figure that the run did not
 produce. ``signoff.csv`` holds the figures of the last whole sign-off run of
-each configuration (``mgw`` for release 1.0, ``mgw-rev2`` for revision 2),
+each configuration (``mgw`` for release 1.0, ``mgw-rev2`` for revision 2,
+``mgw-base2`` for release 2.0),
 written by ``signoff run signoff/NAME.toml --record``. An ECO row gives the
 flow's own slack of the ECO stage.
 
@@ -248,3 +249,57 @@ flow's own slack of the ECO stage.
      - 0
      - -
      - 86,288
+   * - 014 (release 1.0 rebuilt)
+     - final
+     - +20.5
+     - 0
+     - +15.1
+     - -
+     - 0
+     - -
+     - 86,153
+   * - sign-off of 014 (release 1.0)
+     - sign-off
+     - +22.7
+     - 0
+     - +14.0 (FF)
+     - -
+     - 0
+     - -
+     - 86,153
+   * - 015 first build (release 2.0)
+     - final
+     - +44.4
+     - 0
+     - +15.0
+     - -
+     - 0
+     - -
+     - 69,044
+   * - 015 second build
+     - final
+     - +44.4
+     - 0
+     - +15.1
+     - -
+     - 0
+     - -
+     - 69,043
+   * - sign-off of 015 second build
+     - sign-off
+     - +52.6
+     - 0
+     - +10.4 (FF)
+     - -
+     - 0
+     - -
+     - 69,043
+   * - sign-off of 016 (``--release``)
+     - sign-off
+     - +52.6
+     - 0
+     - +10.4 (FF)
+     - -
+     - 0
+     - -
+     - 69,043
