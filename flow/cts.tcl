@@ -138,6 +138,9 @@ foreach pair $macro_clocks {
   puts [format "clock pin %s/%s from %s through clkbuf_macro_%d" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$parent getName] $index]
   incr index
 }
+if {[llength [info procs cts_after_macro_clocks]]} {
+  cts_after_macro_clocks
+}
 global_connect
 detailed_placement
 

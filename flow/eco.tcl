@@ -85,6 +85,7 @@ set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set round eco_[string map {_eco {}} [file rootname $::env(ECO_OUTPUT)]]
 set index 0
 set skipped 0
+set resized 0
 foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 20000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   set slack [get_property $path slack]
@@ -103,6 +104,10 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_p
   }
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || $iterm eq ""} continue
+  if {[llength [info procs hold_resize]] && [hold_resize $iterm [expr {$hold_margin - $slack}]]} {
+    incr resized
+    continue
+  }
   lassign [[$iterm getInst] getLocation] x y
   if {[llength [info procs hold_place]]} {
     lassign [hold_place $iterm] x y
@@ -121,7 +126,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_p
   $iterm connect $driver_net
   incr index
 }
-puts "eco: $index hold ends buffered, $skipped left for want of setup slack"
+puts "eco: $index hold ends buffered, $resized by a larger delay cell ahead of them, $skipped left for want of setup slack"
 global_connect
 detailed_placement
 check_placement

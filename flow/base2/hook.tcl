@@ -179,6 +179,35 @@ proc hold_cells {deficit} {
   }
 }
 
+# Where an end that misses hold after routing is driven by a delay cell of an
+# earlier repair that drives it alone, a larger cell in its place covers the
+# deficit without a new one. In the first layout with early macro clocks, 275 of
+# the 449 cells that the rounds on the extracted wires added sat right behind such
+# a cell, most of them the smallest delay cell (run 017).
+proc hold_resize {iterm deficit} {
+  set net [$iterm getNet]
+  set driver NULL
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set driver $other } elseif {[$other isInputSignal]} { incr loads }
+  }
+  if {$driver eq "NULL" || $loads != 1} { return 0 }
+  set inst [$driver getInst]
+  if {![regexp {^hold[0-9]+$|_hold_[0-9]+_[0-9]+$} [$inst getName]]} { return 0 }
+  set delays {BUFx2_ASAP7_75t_R 9.0 HB1xp67_ASAP7_75t_R 11.0 HB2xp67_ASAP7_75t_R 18.0 HB3xp67_ASAP7_75t_R 25.0 HB4xp67_ASAP7_75t_R 34.0}
+  set master [[$inst getMaster] getName]
+  if {![dict exists $delays $master]} { return 0 }
+  set now [dict get $delays $master]
+  foreach size {1 2 3 4} {
+    set larger HB${size}xp67_ASAP7_75t_R
+    if {[dict get $delays $larger] - $now >= $deficit} {
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      return 1
+    }
+  }
+  return 0
+}
+
 # A macro's origin lies up to 76 um from its input pins, and a delay cell placed
 # there drove the wire to the pin at 0.325 ns of slew (limit 0.32) in run 015's
 # first sign-off. Delay cells go to the pin itself.
@@ -188,4 +217,184 @@ proc hold_place {iterm} {
     return [[$iterm getInst] getLocation]
   }
   return [list $x $y]
+}
+
+# early macro clocks
+# In release 2.0's first layout the buffer and staging macros were clocked level
+# with the registers, and 982 of its 2,261 hold buffers sat at their inputs (run
+# 015). Each macro clock whose inputs miss the repair margin is taken instead from
+# a higher level of its region's tree, through a tap buffer beside that level's
+# driver. Of the levels and macro buffer sizes below the regional gate, the latest
+# arrival that gives the inputs macro_clock_hold ps of hold is chosen, or else the
+# one with the most hold. A choice must stay within macro_clock_skew ps of the
+# latest register of its domain at SS (skew limit 80 ps), and keep
+# macro_clock_setup ps of setup at the inputs and macro_clock_slew ps of slew at
+# the macro buffer. Timing repair after the tree shortens some of these paths, so
+# the aim is above the margin: the tree stage added 1,252 hold buffers with an aim
+# of 10 ps and 1,114 with 25 ps, against 1,761 in run 015 (run 017).
+set macro_clock_skew 70.0
+set macro_clock_setup 60.0
+set macro_clock_slew 50.0
+set macro_clock_margin 10.0
+set macro_clock_hold 25.0
+
+proc macro_clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc macro_clock_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# the input nets of the tree levels above a net, up to the output of its regional
+# gate, and that gate's name
+proc macro_clock_levels {net} {
+  set levels {}
+  while 1 {
+    set driver [macro_clock_driver $net]
+    if {$driver eq "NULL"} { error "clock net [$net getName] has no driver below a regional gate" }
+    set inst [$driver getInst]
+    if {[regexp {^u_[a-z_]+_gate\.u_icg$} [$inst getName]]} {
+      return [list $levels [$inst getName]]
+    }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      error "clock net [$net getName] is driven by [$inst getName] ([[$inst getMaster] getName]) below its regional gate"
+    }
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      error "clock net [$net getName] is driven by an inverter below its regional gate"
+    }
+    set net [[$inst findITerm A] getNet]
+    lappend levels $net
+  }
+}
+
+proc macro_clock_state {buffer pin inputs} {
+  estimate_parasitics -placement
+  set hold inf
+  set setup inf
+  foreach iterm $inputs {
+    set sta_pin [macro_clock_pin $iterm]
+    set hold [expr {min($hold, [get_property $sta_pin slack_min])}]
+    set setup [expr {min($setup, [get_property $sta_pin slack_max])}]
+  }
+  set slew [get_property [get_pins [$buffer getName]/A] slew_max]
+  list [get_property [macro_clock_pin $pin] arrival_max_rise] $hold $setup $slew
+}
+
+proc cts_after_macro_clocks {} {
+  set db [ord::get_db]
+  read_sdc constraints/mgw_func.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # latest register clock arrival at SS in each domain
+  set latest {}
+  foreach clock {noc_clk mem_clk} {
+    set last -inf
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+      set last [expr {max($last, $arrival)}]
+    }
+    dict set latest $clock $last
+  }
+  set domain_of {u_read_gate noc_clk u_write_gate noc_clk u_mover_gate noc_clk u_stage_gate noc_clk
+    u_mem_read_gate mem_clk u_mem_write_gate mem_clk}
+
+  set row [expr {round(0.27 * [$::block getDbUnitsPerMicron])}]
+  set taps 0
+  foreach buffer [$::block getInsts] {
+    if {![regexp {^clkbuf_macro_(\d+)$} [$buffer getName] -> index]} continue
+    set pin NULL
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { set pin $iterm }
+    }
+    set macro [$pin getInst]
+    set inputs {}
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[lsearch -exact {clk wclk rclk} [[$iterm getMTerm] getName]] >= 0} continue
+      lappend inputs $iterm
+    }
+    # only the inputs timed against this clock pin
+    set timed {}
+    foreach iterm $inputs {
+      set name [[$iterm getMTerm] getName]
+      set side [expr {[string match w* [[$pin getMTerm] getName]] ? "w" : ([string match r* [[$pin getMTerm] getName]] ? "r" : "")}]
+      if {$side eq "" || [string match ${side}* $name]} { lappend timed $iterm }
+    }
+    set parent [[$buffer findITerm A] getNet]
+    lassign [macro_clock_levels $parent] levels gate
+    set clock [dict get $domain_of [lindex [split $gate .] 0]]
+    set earliest [expr {[dict get $latest $clock] - $::macro_clock_skew}]
+    set master [[$buffer getMaster] getName]
+    set start [macro_clock_state $buffer $pin $timed]
+    lassign $start arrival hold setup slew
+    set name "[$macro getName]/[[$pin getMTerm] getName]"
+    if {$hold >= $::macro_clock_margin} {
+      puts [format "macro clock %s: %.1f ps at SS, hold %.1f ps, kept" $name $arrival $hold]
+      continue
+    }
+    set choices [list [list $arrival $hold $setup $slew -1 $master]]
+    # a tap buffer beside the driver of each higher level, driving the macro buffer
+    set tap [odb::dbInst_create $::block [$db findMaster BUFx12f_ASAP7_75t_SL] clkbuf_macro_tap_$index]
+    set tap_net [odb::dbNet_create $::block clknet_macro_tap_$index]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $tap_net
+    $tap setPlacementStatus PLACED
+    set level 0
+    foreach net $levels {
+      lassign [[macro_clock_driver $net] getAvgXY] found x y
+      $tap setLocation $x [expr {$y + $row}]
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $net
+      foreach size {BUFx12f BUFx8 BUFx6f BUFx4} {
+        $buffer swapMaster [$db findMaster ${size}_ASAP7_75t_SL]
+        lappend choices [concat [macro_clock_state $buffer $pin $timed] $level ${size}_ASAP7_75t_SL]
+      }
+      incr level
+    }
+    # the choice: the latest arrival that meets the margin, else the most hold
+    set best ""
+    foreach choice $choices {
+      lassign $choice arrival hold setup slew
+      if {$arrival < $earliest || $setup < $::macro_clock_setup || $slew > $::macro_clock_slew} continue
+      if {$best eq ""} { set best $choice; continue }
+      set best_hold [lindex $best 1]
+      if {$hold >= $::macro_clock_hold} {
+        if {$best_hold < $::macro_clock_hold || $arrival > [lindex $best 0]} { set best $choice }
+      } elseif {$best_hold < $::macro_clock_hold && $hold > $best_hold} {
+        set best $choice
+      }
+    }
+    if {$best eq ""} { set best [lindex $choices 0] }
+    lassign $best arrival hold setup slew level size
+    $buffer swapMaster [$db findMaster $size]
+    if {$level < 0} {
+      $input disconnect
+      $input connect $parent
+      odb::dbInst_destroy $tap
+      odb::dbNet_destroy $tap_net
+      puts [format "macro clock %s: %.1f ps at SS, hold %.1f ps, no earlier choice within the bounds, kept" \
+        $name $arrival $hold]
+      continue
+    }
+    set net [lindex $levels $level]
+    lassign [[macro_clock_driver $net] getAvgXY] found x y
+    $tap setLocation $x [expr {$y + $row}]
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $net
+    incr taps
+    puts [format "macro clock %s: %.1f ps at SS (was %.1f, earliest allowed %.1f), hold %.1f ps (was %.1f), setup %.1f ps, slew %.1f ps; from %s through clkbuf_macro_tap_%d and a %s" \
+      $name $arrival [lindex $start 0] $earliest $hold [lindex $start 1] $setup $slew [$net getName] $index $size]
+  }
+  estimate_parasitics -placement
+  puts "clock tree: $taps macro clock pins taken from a higher level of their region's tree"
 }
