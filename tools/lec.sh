@@ -45,6 +45,23 @@ sed "s|@LIBERTY@|${list%, }|" "$root/tools/lec.yaml" > "$work/job.yaml"
 if [ -d "$root/$synth/hints" ]; then
   cp -r "$root/$synth/hints" "$work/in/stages"
   echo "clock_gates: as_enables" >> "$work/job.yaml"
+
+  # The checker takes no inferred gate for an enable behind a regional gate whose
+  # clock comes through logic, here the root muxes, and then finds no relation
+  # between the registers. Both designs therefore get their root muxes as buffers
+  # of the functional clock, once each is found wired as in the RTL, and scan_mode
+  # is held at 0.
+  for design in ref.v net.v; do
+    python3 "$root/tools/lec_clock_roots.py" "$work/in/$design" || {
+      echo "the root clock muxes of $design are not wired as in the RTL"
+      exit 5
+    }
+  done
+  sed -i 's/^constants: {\(.*\)}$/constants: {\1, scan_mode: 0}/' "$work/job.yaml"
+  grep -q "^constants: {.*scan_mode: 0}$" "$work/job.yaml" || {
+    echo "the job holds no constants line to add scan_mode to"
+    exit 5
+  }
 else
   cp -r "$root/$synth/stages" "$work/in/stages"
 fi

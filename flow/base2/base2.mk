@@ -2,7 +2,7 @@
 BASE2 := build/base2
 BASE2_MAKE = $(MAKE) --no-print-directory FLOW_BASE=base2 BUILD=$(BASE2) DESIGN_JSON=$(ECO)/src/design.json
 BASE2_TARGETS := synth floorplan place cts route eco final picture views views-update check-views check-views-bad \
-  lec-place checks checks-layout checks-bad check-floorplan check-floorplan-bad hold-buffers \
+  lec-place lec-place-bad checks checks-layout checks-bad check-floorplan check-floorplan-bad hold-buffers \
   check-drop-in check-drop-in-bad check-spares check-spares-bad spare-mapping check-cell-counts check-gates check-gates-second-bad \
   check-hold-inside check-clock-tree
 
