@@ -33,7 +33,7 @@ SHIFT_SDC := constraints/mgw_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
 
 .PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-bench ci-base2-mutants \
-        ci-base2-early ci-base2-placed
+        ci-base2-early ci-base2-placed ci-base2-lec
 .PHONY: all synth floorplan place cts hold-buffers route eco final picture views signoff signoff-1x signoff-base2-run signoff-run signoff-eco-later model test unit-test ci lec-place lec-place-bad \
         check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
@@ -305,9 +305,8 @@ check-floorplan-bad: $(BUILD)/3_place.def
 
 # Release 2.0 from an empty build folder, with release 1.0's placement for the
 # drop-in checks. The whole sign-off runs beside the equivalence check, the layout
-# checks and the views' read-back; the hold check reads its timing. The equivalence
-# check of release 2.0 ends without an answer (README), so the hold check runs after
-# a failing check too.
+# checks and the views' read-back; the hold check reads its timing, and runs after a
+# failing check too.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 7
 signoff:
@@ -375,13 +374,16 @@ ci-eco:
 	$(MAKE) eco-bench-rev1
 
 # release 2.0: its configuration's design, bench, coverage and mutants, and its flow
-# through placement with the early sign-off and the checks of a placed layout. The
-# equivalence check of its placed netlist ends without an answer, so make signoff
-# runs it and CI does not (README).
+# through placement with the early sign-off, the equivalence check of the placed
+# netlist and the checks of a placed layout
 ci-base2:
 	$(MAKE) eco-src
 	$(MAKE) base2-place
-	$(MAKE) -k -j4 ci-base2-early ci-base2-placed test-random-start-gates test-random-start-gates-bad
+	$(MAKE) -k -j5 ci-base2-early ci-base2-placed ci-base2-lec test-random-start-gates test-random-start-gates-bad
+
+ci-base2-lec:
+	$(MAKE) base2-lec-place
+	$(MAKE) base2-lec-place-bad
 
 ci-base2-early:
 	signoff run signoff/mgw_base2.toml --early $(BASE2)/3_place.def --out build/signoff/ci-base2-early
