@@ -32,19 +32,19 @@ mgw-base2,bench_load_start_ns,9133.7
 mgw-base2,bench_read_granules_per_cycle,0.9998
 mgw-base2,bench_read_latency_cycles,9
 mgw-base2,bench_transform_latency_cycles,13
-mgw-base2,cell_area_um2,12678.2
+mgw-base2,cell_area_um2,12584.9
 mgw-base2,core_area_um2,32978.2
 mgw-base2,die_area_um2,33783.6
 mgw-base2,excepted_endpoints,680
 mgw-base2,exceptions,32
-mgw-base2,hold_slack_ns,0.010358
+mgw-base2,hold_slack_ns,0.011219
 mgw-base2,max_delays_ns,1.888
 mgw-base2,period_ns,0.888
-mgw-base2,power_mw,68.0822
-mgw-base2,setup_slack_ns,0.05262
+mgw-base2,power_mw,68.1799
+mgw-base2,setup_slack_ns,0.085471
 mgw-base2,synth_cells,60225
 mgw-base2,timed_endpoints,90743
-mgw-base2,wire_length_um,584223
+mgw-base2,wire_length_um,591503
 mgw-rev2,bench_copy_granules_per_cycle,1
 mgw-rev2,bench_idle_end_ns,5155.5
 mgw-rev2,bench_idle_start_ns,715.5
