@@ -69,9 +69,31 @@ leave the machine to release 2.0's release run::
     PASS  record       25 of 25 items passed, 0 s
     SIGNOFF PASS mgw: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Its worst slacks per mode and corner are in run 015's tables. Revision 2's
-whole sign-off on this rebuild is still to be run; its layout is the one that
-passed in the release run 013.
+Its worst slacks per mode and corner are in run 015's tables.
+
+Revision 2's whole sign-off was run later on the same build, ``signoff run
+signoff/mgw_eco.toml -j 7`` in the clone of ``9495f5b`` from 18:53 to 20:01,
+beside the layouts of run 017::
+
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  rebuilt      9 of 9 items passed, 8 s
+    PASS  frozen       7 of 7 items passed, 291 s
+    PASS  equiv        6 of 6 items passed, 345 s
+    PASS  lvs          7 of 7 items passed, 468 s
+    PASS  slack        36 of 36 items passed, 1036 s
+    PASS  bench        18 of 18 items passed, 1703 s
+    PASS  power        5 of 5 items passed, 1951 s
+    PASS  ir           2 of 2 items passed, 2103 s
+    PASS  drc          3 of 3 items passed, 2296 s
+    PASS  mutants      2 of 2 items passed, 2434 s
+    PASS  exceptions   3 of 3 items passed, 4140 s
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS mgw-rev2: 31 passed; not applicable: antenna, levels, faults
+
+Its figures are those of the release run 013 within the record's 2%: setup
++22.7 ps, hold +13.9 ps, 74,120 synthesized cells, 14,227 um2 of cells, 75.18
+mW. Both 1.x sign-offs have thereby passed on the byte-for-byte rebuild.
 
 The views' read-back of both releases passed with its bad cases failing, and
 release 1.0's own layout checks and bad cases passed.
