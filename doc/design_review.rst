@@ -260,11 +260,13 @@ none, and the test or run that covers it.
        leaf group skew, 406 for the margin, 164 after routing), and the
        estimate of the planned fixes sets the goal at 1,488. Delay cells sized
        for the deficit replace buffer strings in the tree and route stages and
-       after routing, which takes release 2.0 to 2,261. The macro clock is not
-       moved earlier, which the same script puts at 810 more, so the goal is
-       missed and listed.
-     - ``make base2-check-cell-counts`` (fails on the goal), ``make
-       hold-causes`` on both releases; runs 014 and 015
+       after routing, which takes release 2.0 to 2,261. Release 2.0.1 also
+       takes the macro clocks earlier within the skew limit and resizes a
+       delay cell in place where a miss after routing sits behind it, which
+       gives 1,307, within the goal.
+     - ``make base2-check-cell-counts`` (passes on release 2.0.1, fails on
+       a bound of 1), ``make hold-causes`` on each release; runs 014, 015
+       and 017
    * - B5
      - Spare clusters spread evenly would leave a change the size of
        revision 2 drawing most gates from 60 to 100 um away.

@@ -87,6 +87,54 @@ there. Its views are built by ``make base2-views`` into
 Figures of release 2.0 are from the second build of run 015
 (``runs/015-release-2.0-layout.rst``) and its views.
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 is release 2.0 laid out again with its macro clocks taken
+earlier and fewer hold buffers (``doc/plan.rst``, Hold buffers). Its function,
+outline, pins, supply pins, grid, abstract and spare cells are release 2.0's,
+so it replaces release 2.0 or either 1.x release in the top without a change
+there. For an integrator:
+
+* The timing models, SDCs, netlist, SPEF, database and GDS are new, built by
+  ``make base2-views``; the small text views in ``views/base2/`` are release
+  2.0.1's.
+* The clock latencies change. The write clocks of the buffers and the clocks of
+  the staging RAMs arrive 30 to 60 ps earlier at SS, so the latest arrival on
+  ``noc_clk`` falls by 16.6 ps at SS and 12.8 ps at FF, and the earliest
+  arrivals on both clocks are now those macro clock pins. The top balances its
+  clocks with the figures below and ``views/base2/mgw_clock_tree.rpt``.
+* Power at the workload is 68.18 mW at TT by the sign-off's measure, of which
+  the standard cells take 17.19 mW and the macros 50.99 mW. The static drop is
+  2.41% (16.8 mV) on VSS and 2.12% on VDD, at the same register file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - SS earliest, latest (ps)
+     - FF earliest, latest (ps)
+     - Release 2.0, SS / FF latest (ps)
+   * - ``noc_clk``
+     - func
+     - 195.2, 278.9
+     - 122.9, 175.4
+     - 295.5 / 188.2
+   * - ``mem_clk``
+     - func
+     - 143.9, 207.4
+     - 89.5, 131.6
+     - 204.9 / 131.4
+   * - ``scan_clk``
+     - shift
+     - 194.3, 277.2
+     - 122.2, 174.0
+     - 293.7 / 186.7
+
+Figures of release 2.0.1 are from run 017
+(``runs/017-release-2.0-hold-buffers.rst``) and its views.
+
 The small text views are committed in ``views/``. Sign-off's ``rebuilt`` check
 proves each equal to a fresh ``make views``. The others are built into
 ``build/mgw/views/`` and are listed with their SHA-256 sums in the release

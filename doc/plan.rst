@@ -529,8 +529,26 @@ The goal of release 2.0 is therefore 1,488 hold buffers, within the bound of
 to 34 ps at FF) for hold repair, so that one cell sized for the deficit
 replaces a string. The route stage repairs hold only where it fails on the
 global routes, and the rounds on the extracted wires give each end the delay
-cells for its deficit with the 15 ps margin. The macro clock pins keep the tree
-builder's arrival, so the 737 buffers of that fix are not recovered (run 015).
+cells for its deficit with the 15 ps margin. That first layout kept the tree
+builder's arrival at the macro clock pins and had 2,261 hold buffers (run 015).
+
+The macro clock is then taken earlier at its cause. After the tree is built,
+each buffer or staging macro clock pin whose inputs miss the repair margin is
+moved to a higher level of its region's tree, through a tap buffer beside that
+level's driver and below the regional gate. The arrival chosen is the latest
+that gives the macro's inputs 25 ps of hold on placement estimates, within 70
+ps of the domain's latest register at SS (skew limit 80 ps), with at least 60
+ps of setup at the inputs and 50 ps of slew at the macro's clock buffer. The
+aim lies above the repair's 10 ps margin because the setup repair after the
+tree shortens some register-to-macro paths. The write clocks of the eight
+buffers and the clocks of the two staging RAMs move 30 to 60 ps earlier at
+SS; the skew bound stops the staging RAMs and two write buffers short of their
+whole deficit. The rounds after routing, where an end is driven by a delay
+cell of the tree stage that drives it alone, give that cell a larger size
+instead of adding another. Release 2.0.1 has 1,307 hold buffers: 334 at macro
+inputs, 363 on short paths, 337 for leaf group skew, 90 for the margin and 183
+after routing (run 017). 827 of them are on paths from input ports, which
+arrive at the ports' mean clock arrival with a minimum input delay of 0.
 
 Spare cells
 ~~~~~~~~~~~

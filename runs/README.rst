@@ -8,7 +8,7 @@ macro area from ``report_design_area``, and cells are placed standard cells
 without taps, fill and decap. A dash marks a figure that the run did not
 produce. ``signoff.csv`` holds the figures of the last whole sign-off run of
 each configuration (``mgw`` for release 1.0, ``mgw-rev2`` for revision 2,
-``mgw-base2`` for release 2.0),
+``mgw-base2`` for release 2.0.1),
 written by ``signoff run signoff/NAME.toml --record``. An ECO row gives the
 flow's own slack of the ECO stage.
 
@@ -267,6 +267,15 @@ flow's own slack of the ECO stage.
      - 0
      - -
      - 86,153
+   * - sign-off of 014 (revision 2)
+     - sign-off
+     - +22.7
+     - 0
+     - +13.9 (shift SS)
+     - -
+     - 0
+     - -
+     - 86,288
    * - 015 first build (release 2.0)
      - final
      - +44.4
@@ -303,3 +312,30 @@ flow's own slack of the ECO stage.
      - 0
      - -
      - 69,043
+   * - 017 early macro clocks, aim 10 ps
+     - final
+     - +44.4
+     - 0
+     - +15.1
+     - -
+     - 0
+     - -
+     - 68,398
+   * - 017 aim 25 ps, delay cells resized (release 2.0.1)
+     - final
+     - +78.4
+     - 0
+     - +14.4
+     - -
+     - 0
+     - -
+     - 67,973
+   * - sign-off of 017
+     - sign-off
+     - +85.5
+     - 0
+     - +11.2 (shift FF)
+     - -
+     - 0
+     - -
+     - 67,973
