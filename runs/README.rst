@@ -339,3 +339,12 @@ flow's own slack of the ECO stage.
      - 0
      - -
      - 67,973
+   * - sign-off of 018 (``--release``)
+     - sign-off
+     - +85.5
+     - 0
+     - +11.2 (shift FF)
+     - -
+     - 0
+     - -
+     - 67,973
