@@ -415,6 +415,7 @@ FORCE:
 # revision 2, made as an ECO on the release
 -include eco/eco.mk
 -include eco/bench.mk
+-include eco/rev3/rev3.mk
 
 # release 2.0, a new layout of revision 2
 -include flow/base2/base2.mk

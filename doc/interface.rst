@@ -6,10 +6,37 @@ testbench and the reference model are written from it. Flit conventions follow
 "The system node" (sections "What it owns" and "The problem the memory half
 solves"): responses are self-describing and write acks are fire-and-forget.
 
-Two revisions exist. Revision 1 is release 1.0, built from ``rtl/``. Revision 2
-is release 1.1, made from revision 1 by the patch in ``eco/``. They differ only
-in the E4M3 code of an infinite element (see Transform) and in the value of
-``ID``.
+Three revisions exist. Revision 1 is release 1.0, built from ``rtl/``. Revision 2
+is release 1.1, made from revision 1 by the patch in ``eco/``, and releases 2.0
+and 2.0.1 are new layouts of it. Revision 1 and 2 differ only in the E4M3 code of
+an infinite element (see Transform) and in the value of ``ID``. Revision 3 is
+release 2.1, made from revision 2 by the patch in ``eco/rev3/``. It differs from
+revision 2 in the scale byte of a pair with an error (see Transform), in the
+count of a replaced part 0 (see Mover) and in the value of ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 1
+     - Revision 2
+     - Revision 3
+   * - E4M3 code of an infinite element
+     - 0x7F with the sign bit
+     - 0x7E with the sign bit
+     - 0x7E with the sign bit
+   * - Scale byte of a pair with an error on either beat
+     - 0x00
+     - 0x00
+     - 0xFF
+   * - Taken part 0 replaced by a newer part 0
+     - discarded, not counted
+     - discarded, not counted
+     - discarded and counted in ``DROP_COUNT``
+   * - ``ID``
+     - 0x4D475701
+     - 0x4D475702
+     - 0x4D475703
 
 Ports
 -----
@@ -339,10 +366,20 @@ queue is full is refused with ``MV_DONE`` QUEUE_FULL to its completion node, and
 part 1 is consumed without a count. One descriptor is assembled at a time. A part 1
 that does not directly follow its part 0 is dropped and counted in
 ``DROP_COUNT``. A part 0 not directly followed by its part 1 from the same
-source, or replaced by a newer part 0, is discarded without a completion or a
-count. A part 1 from another source does not disturb a part 0 that waits for
-its own part 1. A refusal
-may be sent between an ``MV_RUN`` and its ``MV_DATA`` flits.
+source, or replaced by a newer part 0, is discarded without a completion. A
+part 1 from another source does not disturb a part 0 that waits for its own
+part 1. A refusal may be sent between an ``MV_RUN`` and its ``MV_DATA`` flits.
+
+In revisions 1 and 2 a discarded part 0 is not counted. In revision 3 a taken
+part 0 that waits for its part 1 and is replaced by a newer part 0, from the
+same source or another, is counted once in ``DROP_COUNT``, so that software
+learns of a descriptor that will never complete. While a taken part 0 waits the
+queue cannot be full, because its count grows only when a part 1 is taken, so
+the newer part 0 is always taken. The count may come one or more cycles after
+the newer part 0 is taken. A refused part 0 has had its ``MV_DONE`` with
+QUEUE_FULL and is not counted when it is replaced. A part 1 that matches no
+waiting part 0 is counted as before, and the part 0 that it clears is not
+counted again. The counter saturates at 0xFFFF in every revision.
 
 Apertures of the source, destination and scale addresses are decoded once, when
 the descriptor starts, and the walk adds its strides to the translated address.
@@ -403,7 +440,13 @@ with byte strobes for a partial granule. To a node, each scale granule is sent
 as its own run of one granule at the scale address plus 32 times its number. A
 data run also ends where a scale granule fills, and that scale run follows at
 once. An error on either beat of a pair gives an output granule with every
-strobe off (zeros to a node) and a scale byte of zero.
+strobe off (zeros to a node). Its scale byte is 0x00 in revisions 1 and 2 and
+0xFF in revision 3. Revision 3 marks the group with the E8M0 NaN, which a
+consumer decodes to 32 NaN elements, where a scale of ``2^-127`` read as a
+group of zeros that could not be told from data. A computed scale byte is at
+most 246, because ``X`` is at most 254, so 0xFF marks only an error. The scale
+byte's strobe is on in every revision, in a partial scale granule and in a
+scale run to a node alike.
 
 Flow control
 ------------
@@ -441,8 +484,8 @@ with ``PSLVERR``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D475702
-     - [7:0] revision: 0x02 for revision 2, 0x01 for revision 1
+     - 0x4D475703
+     - [7:0] revision: 0x03 for revision 3, 0x02 for revision 2, 0x01 for revision 1
    * - 0x004
      - ``NODE_ID``
      - RW
@@ -462,7 +505,7 @@ with ``PSLVERR``.
      - ``DROP_COUNT``
      - RW
      - 0
-     - [15:0] dropped inbound flits, saturating; any write clears it
+     - [15:0] dropped inbound flits and, in revision 3, replaced part 0s (see Mover), saturating; any write clears it
    * - 0x014
      - ``ERR_COUNT``
      - RW
