@@ -39,3 +39,6 @@ tools-present:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(LEC); do \
 	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	done
+
+# metal-only change of release 2.1: defines route_layers_of_nets for flow/rev3/edit.tcl
+REV3_ROUTE_HOOK := tools/rev3_route.tcl
