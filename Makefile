@@ -17,6 +17,7 @@ endif
 -include tests/write/write.mk
 -include tests/read/read.mk
 -include tests/mover/mover.mk
+-include tests/queue/queue.mk
 -include tests/infra/infra.mk
 -include tests/gates/gates.mk
 
@@ -346,7 +347,7 @@ model:
 test:
 
 # unit benches
-unit-test: front-test write-test read-test mover-test mover-test-rev2 mover-test-fault infra-test
+unit-test: front-test write-test read-test mover-test mover-test-rev2 mover-test-fault infra-test queue-test-rev2 rev3-queue-test
 
 # the checks of a landing, in parallel lines; each sign-off run has its own folder
 ci:
