@@ -347,7 +347,7 @@ model:
 test:
 
 # unit benches
-unit-test: front-test write-test read-test mover-test mover-test-rev2 mover-test-fault infra-test queue-test-rev2 rev3-queue-test
+unit-test: front-test write-test read-test mover-test mover-test-rev2 mover-test-fault infra-test queue-test-rev2 rev3-queue-test rev3-mover-test
 
 # the checks of a landing, in parallel lines; each sign-off run has its own folder
 ci:

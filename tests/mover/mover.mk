@@ -1,7 +1,7 @@
 MOVER_RTL := rtl/mgw_pkg.sv rtl/mgw_mv_skid.sv rtl/mgw_walker.sv rtl/mgw_xform.sv rtl/mgw_xform_e4m3.sv rtl/mgw_mv_queue.sv rtl/mgw_mv_source.sv rtl/mgw_mv_sink.sv rtl/mgw_mover.sv
 MOVER_BUILD ?= build/mover
 
-.PHONY: mover-test mover-test-rev2 mover-test-fault mover-lint
+.PHONY: mover-test mover-test-rev2 mover-test-fault mover-lint rev3-mover-test rev3-mover-test-on-rev2
 
 # $(call mover_bench,folder,sources,plusargs): build the bench in the folder and run it once
 define mover_bench
@@ -31,6 +31,18 @@ mover-test-rev2:
 	$(call mover_bench,$(MOVER_BUILD)/rev2,$(addprefix $(MOVER_BUILD)/rev2/,$(MOVER_RTL)),+revision=2)
 	grep -E '^(PASS|FAIL)' $(MOVER_BUILD)/rev2/mover-test.log
 	grep -q '^PASS mover_tb' $(MOVER_BUILD)/rev2/mover-test.log
+
+# revision 3, whose failed pairs give the scale byte 0xFF
+rev3-mover-test:
+	$(call mover_copy,$(MOVER_BUILD)/rev3,eco/rtl.patch eco/rev3/rtl.patch)
+	$(call mover_bench,$(MOVER_BUILD)/rev3,$(addprefix $(MOVER_BUILD)/rev3/,$(MOVER_RTL)),+revision=3)
+	grep -E '^(PASS|FAIL)' $(MOVER_BUILD)/rev3/mover-test.log
+	grep -q '^PASS mover_tb' $(MOVER_BUILD)/rev3/mover-test.log
+
+# the revision 3 bench on revision 2's RTL, judged by rev3-bench-rev2
+rev3-mover-test-on-rev2:
+	$(call mover_copy,$(MOVER_BUILD)/rev3-rev2,eco/rtl.patch)
+	$(call mover_bench,$(MOVER_BUILD)/rev3-rev2,$(addprefix $(MOVER_BUILD)/rev3-rev2/,$(MOVER_RTL)),+revision=3)
 
 # a copy whose transform keeps the scale byte of a failed pair; the bench must fail on it,
 # with the messages of the read error cases

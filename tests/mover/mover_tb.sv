@@ -237,6 +237,11 @@ module mover_tb;
   int revision = 1;
   initial void'($value$plusargs("revision=%d", revision));
 
+  // revision 3 marks the scale byte of a failed pair with the E8M0 NaN
+  function automatic logic [7:0] error_scale();
+    return (revision >= 3) ? 8'hFF : 8'h00;
+  endfunction
+
   // quantizer written from the definition: nearest E4M3 code by search, ties to even
   function automatic real e4m3_value(input int code);
     int e;
@@ -593,6 +598,7 @@ module mover_tb;
         else if (!failed[j] && node_data[address] != pair_granule[j]) fail($sformatf("%s: output granule %0d is %h, expected %h", name, j, node_data[address], pair_granule[j]));
       end else begin
         if (!written.exists(address)) fail($sformatf("%s: output granule %0d not written", name, j));
+        else if (written_staging[address] != in_staging(d.destination)) fail($sformatf("%s: output granule %0d written to the wrong store", name, j));
         else if (failed[j] && written_strb[address] != 32'd0) fail($sformatf("%s: output granule %0d of the failed pair written with strobes %h", name, j, written_strb[address]));
         else if (!failed[j] && written_strb[address] != '1) fail($sformatf("%s: output granule %0d written with strobes %h", name, j, written_strb[address]));
         else if (!failed[j] && written[address] != pair_granule[j]) fail($sformatf("%s: output granule %0d is %h, expected %h", name, j, written[address], pair_granule[j]));
@@ -612,7 +618,7 @@ module mover_tb;
     end
     for (int j = 0; j < 4; j++) begin
       scale = scale_granule[8*j +: 8];
-      if (failed[j] && scale != 8'h00) fail($sformatf("%s: scale byte %0d of the failed pair is %h, expected 00", name, j, scale));
+      if (failed[j] && scale != error_scale()) fail($sformatf("%s: scale byte %0d of the failed pair is %h, expected %h", name, j, scale, error_scale()));
       else if (!failed[j] && scale != pair_scale[j]) fail($sformatf("%s: scale byte %0d is %h, expected %h", name, j, scale, pair_scale[j]));
     end
     $display("%s: 4 output granules and 4 scale bytes compared", name);
@@ -754,7 +760,7 @@ module mover_tb;
     read_error.delete();
     repeat (4) @(posedge clk);
 
-    // read errors in a transform: the pair gives no data and a scale byte of zero, the walk goes on
+    // read errors in a transform: the pair gives no data and the error scale byte, the walk goes on
     d = plain(4'd6, pair_source, 40'h00_000D_0000, 8);
     d.mode = 5;
     d.scale = 40'h00_000D_1000;
@@ -764,6 +770,21 @@ module mover_tb;
     d.id = 4'd7;
     read_error[35'h6005] = 2'b11;
     run_error_pairs("error on second beat", d, 4'b0100, 3'd3);
+    read_error.delete();
+    d.id = 4'd9;
+    read_error[35'h6004] = 2'b10;
+    read_error[35'h6005] = 2'b11;
+    run_error_pairs("error on both beats", d, 4'b0100, 3'd2);
+    read_error.delete();
+
+    // data and scale to staging
+    d.id = 4'd10;
+    d.destination = 40'h80_0000_1400;
+    d.scale = 40'h80_0000_1E00;
+    read_error[35'h6002] = 2'b11;
+    read_error[35'h6004] = 2'b10;
+    read_error[35'h6005] = 2'b10;
+    run_error_pairs("errors to staging", d, 4'b0110, 3'd3);
     read_error.delete();
 
     // both to a node, and the first error is the status
