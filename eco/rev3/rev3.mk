@@ -1,7 +1,7 @@
 # revision 3: the patches of eco/rev3 on the revision 2 copy, RTL and bench alike
 
 REV3 := build/rev3
-REV3_PATCHES := eco/rtl.patch eco/tb.patch eco/rev3/rtl.patch $(wildcard eco/rev3/tb.patch)
+REV3_PATCHES := eco/rtl.patch eco/tb.patch eco/rev3/rtl.patch eco/rev3/tb.patch
 
 .PHONY: rev3-src rev3-rev2-src
 
