@@ -417,6 +417,7 @@ FORCE:
 -include eco/eco.mk
 -include eco/bench.mk
 -include eco/rev3/rev3.mk
+-include eco/rev3/bench.mk
 
 # release 2.0, a new layout of revision 2
 -include flow/base2/base2.mk
