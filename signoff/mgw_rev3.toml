@@ -143,7 +143,7 @@ max = 0
 name = "xform_error_scale_zero"
 patch = "tests/faults/rev3_error_scale_zero.patch"
 command = "make rev3-mover-test"
-says = "scale byte"
+says = "scale byte 1 of the failed pair is 00, expected ff"
 
 # read and transform latency as release 1.0 measured them
 [[goal]]
