@@ -95,7 +95,12 @@ every outbound flit against that record when the router delivers it.
 The model leaves out reads longer than one granule and their 4 KB and
 16-beat split, staging, SLVERR and DECERR, BAD_ADDR requests and discard
 records, two-flit descriptors and orphan second flits, APB, the clock gates
-and wake logic, and the transform's arithmetic. The mover reads and writes
+and wake logic, and the transform's arithmetic. A descriptor is one message,
+so the pairing of its two parts is not modelled, and neither is revision 3's
+count of a taken part 0 that a newer part 0 replaces or the scale byte 0xFF of
+a pair with a read error. The unit bench of the descriptor queue
+(``tests/queue/``) and the ``errors``, ``apb`` and ``transform`` runs of the
+revision 3 testbench cover them. The mover reads and writes
 addresses that the mesh does not use. A credit pulse is returned in the step
 that frees the entry, and the noc side sees a mem reset in the step in which it
 happens.
