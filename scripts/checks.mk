@@ -11,7 +11,7 @@ CHECK_CELLS := $(CHECKS)/cells
 CHECK_OPENROAD = timeout 1800 openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_PYTHON = timeout 7200 $(PYTHON)
 
-.PHONY: checks checks-layout checks-bad check-gates-second-bad check-clock-tree check-slvt-share check-gates check-scan-shift check-idle-power \
+.PHONY: checks checks-layout checks-bad check-gates-second-bad check-clock-tree check-slvt-share check-gates check-scan-shift check-scan-shift-interrupted check-idle-power \
         check-clock-tree-bad check-slvt-share-bad check-gates-bad check-scan-shift-bad check-idle-power-bad \
         checks-unreadable cell-table cell-table-bad check-hold-inside check-hold-inside-bad
 
@@ -52,6 +52,12 @@ check-hold-inside:
 check-scan-shift:
 	@$(call judge,scan_shift,$(CHECK_PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) \
 	  --folder $(CHECKS)/scan_shift --cells $(CHECK_CELLS))
+
+# a netlist compile killed part way, as the out-of-memory killer does, and the check run again
+check-scan-shift-interrupted:
+	@$(call judge,scan_shift_interrupted,$(CHECK_PYTHON) scripts/compile_interrupted.py --name scan_shift_interrupted \
+	  --check scan_shift --folder $(CHECKS)/scan_shift_interrupted -- $(PYTHON) scripts/scan_shift.py \
+	  --netlist $(CHECK_NETLIST) --folder $(CHECKS)/scan_shift_interrupted --cells $(CHECK_CELLS))
 
 check-idle-power:
 	@$(call judge,idle_power,$(CHECK_PYTHON) scripts/idle_power.py --netlist $(CHECK_NETLIST) \

@@ -1,5 +1,8 @@
+import glob
+import hashlib
 import os
 import re
+import shutil
 import subprocess
 
 LIBRARY_GROUPS = [
@@ -95,6 +98,23 @@ def support_models(netlist, cells, folder):
     return write_if_changed(os.path.join(folder, "support.v"), "".join(models))
 
 
+def input_key(command, sources):
+    """Checksum of the simulator's version, its options and the content of every source."""
+    digest = hashlib.sha256()
+    try:
+        version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout
+    except FileNotFoundError as error:
+        raise SimulationError(f"verilator not found: {error}")
+    digest.update(version.encode())
+    digest.update("\0".join(command).encode())
+    for source in sources:
+        digest.update(b"\0" + source.encode() + b"\0")
+        with open(source, "rb") as data:
+            for block in iter(lambda: data.read(1 << 20), b""):
+                digest.update(block)
+    return digest.hexdigest()[:16]
+
+
 def verilate(sources, top, folder, options=(), threads=2):
     """Builds a binary of the sources with top as its root; returns its path.
 
@@ -105,20 +125,22 @@ def verilate(sources, top, folder, options=(), threads=2):
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", str(threads),
                "--x-initial", "unique", "--x-assign", "unique",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-               "--top-module", top, "-Mdir", os.path.join(folder, "obj"), *options, *sources]
+               "--top-module", top, *options, *sources]
+    obj = os.path.join(folder, "obj-" + input_key(command, sources))
+    binary = os.path.join(obj, "V" + top)
+    complete = os.path.join(obj, "complete")
+    if os.path.exists(complete) and os.access(binary, os.X_OK):
+        return binary
+
+    # A compile that was killed leaves precompiled headers and objects newer than their
+    # sources, which make then takes as built, so any folder without its mark is removed.
+    for old in glob.glob(os.path.join(folder, "obj*")):
+        shutil.rmtree(old)
     log = os.path.join(folder, "verilate.log")
-    binary = os.path.join(folder, "obj", "V" + top)
-    stamp = os.path.join(folder, "verilate.command")
-    if os.path.exists(binary) and os.path.exists(stamp):
-        with open(stamp) as text:
-            same = text.read() == " ".join(command)
-        newest = max(os.path.getmtime(source) for source in sources)
-        if same and os.path.getmtime(binary) > newest:
-            return binary
-    if run(command, log) != 0:
+    if run(command[:-len(sources)] + ["-Mdir", obj] + list(sources), log) != 0:
         raise SimulationError(f"Verilator failed, see {log}")
     if not os.access(binary, os.X_OK):
         raise SimulationError(f"Verilator wrote no {binary}")
-    with open(stamp, "w") as out:
-        out.write(" ".join(command))
+    with open(complete, "w") as out:
+        out.write(" ".join(command) + "\n")
     return binary

@@ -4,7 +4,7 @@ BASE2_MAKE = $(MAKE) --no-print-directory FLOW_BASE=base2 BUILD=$(BASE2) DESIGN_
 BASE2_TARGETS := synth floorplan place cts route eco final picture views views-update check-views check-views-bad \
   lec-place lec-place-bad checks checks-layout checks-bad check-floorplan check-floorplan-bad hold-buffers \
   check-drop-in check-drop-in-bad check-spares check-spares-bad spare-mapping check-cell-counts check-gates check-gates-second-bad \
-  check-hold-inside check-clock-tree
+  check-hold-inside check-clock-tree check-scan-shift check-scan-shift-interrupted
 
 .PHONY: $(addprefix base2-,$(BASE2_TARGETS))
 $(addprefix base2-,$(BASE2_TARGETS)): eco-src
