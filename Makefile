@@ -12,6 +12,7 @@ endif
 -include tb/tb.mk
 -include scripts/checks.mk
 -include scripts/spares.mk
+-include scripts/rev3_checks.mk
 -include scripts/hold_causes.mk
 -include tests/front/front.mk
 -include tests/write/write.mk
