@@ -6,8 +6,10 @@ REV3_DEF ?= build/rev3/6_final.def
 REV3_CHECKS := build/rev3/checks
 REV3_CASES := $(REV3_CHECKS)/cases
 REV3_LAYERS := M2 M3 M4 V1 V2 V3
+SPARES_USED ?= flow/rev3/spares_used.tsv
+DEAD_CELLS ?= flow/rev3/dead_cells.tsv
 
-REV3_CHECK_TARGETS := check-layer-changes check-layer-changes-bad
+REV3_CHECK_TARGETS := check-layer-changes check-layer-changes-bad check-spares-rev3 check-spares-rev3-bad
 .PHONY: $(REV3_CHECK_TARGETS)
 $(REV3_CHECK_TARGETS): CHECKS = $(REV3_CHECKS)
 
@@ -27,3 +29,41 @@ check-layer-changes-bad:
 	@$(call refuse,layer_changes,layer_moved,$(LAYER_CHANGES) $(REV3_CASES)/layer_moved.def,COMPONENTS differ)
 	@$(call refuse,layer_changes,layer_absent,$(LAYER_CHANGES) $(REV3_CASES)/absent.def,is missing)
 	@$(call refuse,layer_changes,layer_unparsable,$(LAYER_CHANGES) tests/cases/checks_unparsable.def,)
+
+# the free spares as in release 2.0.1, the used ones as design cells, the dead cells open
+SPARES_REV3 = $(CHECK_PYTHON) scripts/spares_rev3.py --start $(REV3_START_DEF)
+check-spares-rev3:
+	@$(call judge,spares_rev3,$(SPARES_REV3) --def $(REV3_DEF) --used $(SPARES_USED) --dead $(DEAD_CELLS))
+
+# a used spare with its output open, a free spare off its tie, a listed spare still free, a cell
+# replaced without its entry in the dead list, a wrong master, an input left on its tie that the
+# list does not name, a missing list and an unreadable DEF; the replacements as listed must pass
+NO_DEAD := --dead tests/cases/spares_rev3_none_dead.tsv
+check-spares-rev3-bad:
+	@mkdir -p $(REV3_CASES)
+	@for edit in used_open free_untied wired half_tied; do \
+	  $(PYTHON) tests/cases/spares_rev3_edit.py $$edit $(REV3_START_DEF) $(REV3_CASES)/spares_$$edit.def || exit 1; \
+	done
+	@$(call refuse,spares_rev3,spares_used_open,$(SPARES_REV3) --def $(REV3_CASES)/spares_used_open.def \
+	  --used tests/cases/spares_rev3_used_open.tsv $(NO_DEAD),spare_xform_inv_1 Y is open)
+	@$(call refuse,spares_rev3,spares_free_untied,$(SPARES_REV3) --def $(REV3_CASES)/spares_free_untied.def \
+	  --used tests/cases/spares_rev3_none_used.tsv $(NO_DEAD),spare_xform_inv_2 A is not on a tie net of its cluster)
+	@$(call refuse,spares_rev3,spares_still_free,$(SPARES_REV3) --def $(REV3_START_DEF) \
+	  --used tests/cases/spares_rev3_still_free.tsv $(NO_DEAD),spare_xform_and2_1 is in the used list but still free)
+	@$(call refuse,spares_rev3,spares_dead_unlisted,$(SPARES_REV3) --def $(REV3_CASES)/spares_wired.def \
+	  --used tests/cases/spares_rev3_wired_used.tsv $(NO_DEAD),outputs outside the spares and the dead list.*_069921_ Y)
+	@$(call refuse,spares_rev3,spares_wrong_master,$(SPARES_REV3) --def $(REV3_CASES)/spares_wired.def \
+	  --used tests/cases/spares_rev3_wrong_master.tsv --dead tests/cases/spares_rev3_wired_dead.tsv,the used list says INVx2)
+	@$(call refuse,spares_rev3,spares_tie_unlisted,$(SPARES_REV3) --def $(REV3_CASES)/spares_half_tied.def \
+	  --used tests/cases/spares_rev3_tie_unlisted.tsv --dead tests/cases/spares_rev3_wired_dead.tsv,B is still on the tie net)
+	@$(call refuse,spares_rev3,spares_used_absent,$(SPARES_REV3) --def $(REV3_START_DEF) \
+	  --used $(REV3_CASES)/absent.tsv $(NO_DEAD),absent.tsv is missing)
+	@$(call refuse,spares_rev3,spares_unparsable,$(SPARES_REV3) --def tests/cases/checks_unparsable.def \
+	  --used tests/cases/spares_rev3_none_used.tsv $(NO_DEAD),)
+	@for case in wired half_tied; do \
+	  $(SPARES_REV3) --def $(REV3_CASES)/spares_$$case.def --used tests/cases/spares_rev3_$${case}_used.tsv \
+	    --dead tests/cases/spares_rev3_wired_dead.tsv > $(REV3_CASES)/spares_$$case.log 2>&1 \
+	    && grep -q '^PASS spares_rev3:' $(REV3_CASES)/spares_$$case.log \
+	    || { tail -3 $(REV3_CASES)/spares_$$case.log; echo "spares_rev3 did not pass on spares_$$case"; exit 1; }; \
+	  echo "spares_rev3 passes on spares_$$case: $$(grep '^PASS spares_rev3:' $(REV3_CASES)/spares_$$case.log | cut -c1-120)"; \
+	done
