@@ -9,7 +9,8 @@ REV3_LAYERS := M2 M3 M4 V1 V2 V3
 SPARES_USED ?= flow/rev3/spares_used.tsv
 DEAD_CELLS ?= flow/rev3/dead_cells.tsv
 
-REV3_CHECK_TARGETS := check-layer-changes check-layer-changes-bad check-spares-rev3 check-spares-rev3-bad
+REV3_CHECK_TARGETS := check-layer-changes check-layer-changes-bad check-spares-rev3 check-spares-rev3-bad \
+  spare-inventory spare-inventory-bad
 .PHONY: $(REV3_CHECK_TARGETS)
 $(REV3_CHECK_TARGETS): CHECKS = $(REV3_CHECKS)
 
@@ -67,3 +68,16 @@ check-spares-rev3-bad:
 	    || { tail -3 $(REV3_CASES)/spares_$$case.log; echo "spares_rev3 did not pass on spares_$$case"; exit 1; }; \
 	  echo "spares_rev3 passes on spares_$$case: $$(grep '^PASS spares_rev3:' $(REV3_CASES)/spares_$$case.log | cut -c1-120)"; \
 	done
+
+# used and free spares by cluster and kind, and the largest change each cluster still takes
+SPARE_INVENTORY = $(CHECK_PYTHON) scripts/spare_inventory.py --start $(REV3_START_DEF)
+spare-inventory:
+	@mkdir -p $(REV3_CHECKS)
+	@$(SPARE_INVENTORY) --def $(REV3_DEF) --used $(SPARES_USED) --out $(REV3_CHECKS)/spare_inventory.txt
+
+spare-inventory-bad:
+	@mkdir -p $(REV3_CASES)
+	@$(call refuse,spare_inventory,inventory_used_absent,$(SPARE_INVENTORY) --def $(REV3_START_DEF) \
+	  --used $(REV3_CASES)/absent.tsv --out $(REV3_CASES)/spare_inventory.txt,absent.tsv is missing)
+	@$(call refuse,spare_inventory,inventory_not_spare,$(SPARE_INVENTORY) --def $(REV3_START_DEF) \
+	  --used tests/cases/spares_rev3_not_spare.tsv --out $(REV3_CASES)/spare_inventory.txt,names _069921_. which is no spare)

@@ -52,6 +52,46 @@ def map_change(have):
     return direct, substituted, short
 
 
+def largest_change(kinds):
+    """Share of revision 2's main kinds that the gates cover, and that share of its gates."""
+    share = min(kinds.get(kind, 0) / spares.MIX[kind] for kind in MAIN_KINDS)
+    return share, int(share * sum(spares.MIX.values()))
+
+
+def grid_neighbourhoods(inventory, limit, exclude=()):
+    """Grid clusters with their gates by kind, and the sets of them within reach of each placed cell,
+    smallest first; the spares in exclude are not counted."""
+    masters = inventory.masters
+    grid = {}
+    for group, names in spares.clusters(inventory).items():
+        if not group.startswith('grid_'):
+            continue
+        points = [spares.center(inventory.spares[name], masters) for name in names]
+        gates = [name for name in names if inventory.role[name] == 'gate' and name not in exclude]
+        grid[group] = ((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)),
+                       count(inventory, gates)[0])
+    if not grid:
+        return grid, []
+    reached = set()
+    for name, cell in inventory.cells.items():
+        master = masters[cell['master']]
+        if name in inventory.spares or cell['x'] is None or cell['master'].startswith('DECAP') \
+                or master['class'] not in ('CORE', 'CORE TIEHIGH', 'CORE TIELOW'):
+            continue
+        point = spares.center(cell, masters)
+        reached.add(tuple(sorted(group for group, (place, _) in grid.items()
+                                 if math.dist(point, place) <= limit)))
+    neighbourhoods = []
+    for members in reached:
+        kinds = {}
+        for group in members:
+            for kind, number in grid[group][1].items():
+                kinds[kind] = kinds.get(kind, 0) + number
+        neighbourhoods.append((largest_change(kinds)[0], sum(kinds.values()), members, kinds))
+    neighbourhoods.sort(key=lambda item: (item[0], item[1], item[2]))
+    return grid, neighbourhoods
+
+
 def main():
     options = spares.parser(__doc__)
     arguments = options.parse_args()
@@ -61,7 +101,6 @@ def main():
     except (spares.Unreadable, OSError, ValueError, KeyError, TypeError) as error:
         print(f'FAIL spare_mapping: {error}')
         return 1
-    masters = inventory.masters
 
     # the change onto the spares within reach of the transform
     near = spares.within(inventory, (x, y), arguments.limit)
@@ -88,36 +127,10 @@ def main():
               f'{", ".join(lacking)}')
 
     # every grid neighbourhood: the grid clusters within reach of a placed cell
-    groups = spares.clusters(inventory)
-    grid = {}
-    for group, names in groups.items():
-        if not group.startswith('grid_'):
-            continue
-        points = [spares.center(inventory.spares[name], masters) for name in names]
-        gates = [name for name in names if inventory.role[name] == 'gate']
-        grid[group] = ((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)),
-                       count(inventory, gates)[0])
+    grid, neighbourhoods = grid_neighbourhoods(inventory, arguments.limit)
     if not grid:
         print('FAIL spare_mapping: no grid cluster (spare_grid_*)')
         return 1
-    reached = set()
-    for name, cell in inventory.cells.items():
-        master = masters[cell['master']]
-        if name in inventory.spares or cell['x'] is None or cell['master'].startswith('DECAP') \
-                or master['class'] not in ('CORE', 'CORE TIEHIGH', 'CORE TIELOW'):
-            continue
-        point = spares.center(cell, masters)
-        reached.add(tuple(sorted(group for group, (place, _) in grid.items()
-                                 if math.dist(point, place) <= arguments.limit)))
-    neighbourhoods = []
-    for members in reached:
-        kinds = {}
-        for group in members:
-            for kind, number in grid[group][1].items():
-                kinds[kind] = kinds.get(kind, 0) + number
-        share = min(kinds.get(kind, 0) / spares.MIX[kind] for kind in MAIN_KINDS)
-        neighbourhoods.append((share, sum(kinds.values()), members, kinds))
-    neighbourhoods.sort(key=lambda item: (item[0], item[1], item[2]))
     share, gates, members, kinds = neighbourhoods[0]
     order = sorted(kinds, key=lambda kind: (-spares.MIX.get(kind, 0), kind))
     print(f'grid: {len(grid)} clusters, {len(neighbourhoods)} different neighbourhoods; the smallest, '
