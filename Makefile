@@ -35,12 +35,12 @@ SHIFT_SDC := constraints/mgw_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
 
 .PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-bench ci-base2-mutants \
-        ci-base2-early ci-base2-placed ci-base2-lec
-.PHONY: all synth floorplan place cts hold-buffers route eco final picture views signoff signoff-1x signoff-base2-run signoff-run signoff-eco-later model test unit-test ci lec-place lec-place-bad \
+        ci-base2-early ci-base2-placed ci-base2-lec ci-rev3 ci-rev3-mutants
+.PHONY: all synth floorplan place cts hold-buffers route eco final picture views signoff signoff-1x signoff-base2 signoff-base2-run signoff-run signoff-eco-later model test unit-test ci lec-place lec-place-bad \
         check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
-all: final eco-final base2-final
+all: final eco-final base2-final rev3-final
 
 # A stage runs again only when the content of one of its inputs changes: each
 # stage depends on a file of checksums that is rewritten only when they differ.
@@ -305,13 +305,24 @@ check-floorplan-bad: $(BUILD)/3_place.def
 	done
 	@echo "check_floorplan caught every fault of tests/cases/floorplan_bad.tcl"
 
-# Release 2.0 from an empty build folder, with release 1.0's placement for the
-# drop-in checks. The whole sign-off runs beside the equivalence check, the layout
-# checks and the views' read-back; the hold check reads its timing, and runs after a
-# failing check too.
+# Release 2.1 from an empty build folder: release 2.0.1 rebuilt, revision 3 made on
+# it in metal, its views, and the synthesis of revision 3 that sign-off compares
+# with the RTL. The whole sign-off runs beside the equivalence checks, the layout
+# checks and the views' read-back; the hold check reads its timing, and runs after
+# a failing check too.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 7
 signoff:
+	rm -rf $(BASE2) $(REV3)
+	$(MAKE) -j2 rev3-final rev3-synth
+	$(MAKE) rev3-views
+	@status=0; $(MAKE) -k -j9 signoff-rev3-run rev3-lecs rev3-checks-layout rev3-checks-bad rev3-check-views \
+	  rev3-check-views-bad rev3-enable-slack || status=$$?; \
+	$(MAKE) rev3-check-hold-inside || status=1; exit $$status
+
+# Release 2.0 and 2.0.1 from an empty build folder, with release 1.0's placement for
+# the drop-in checks, by the same pattern.
+signoff-base2:
 	rm -rf $(BASE2)
 	$(MAKE) base2-final base2-views place
 	$(MAKE) base2-check-floorplan base2-check-drop-in base2-check-drop-in-bad
@@ -353,7 +364,8 @@ unit-test: front-test write-test read-test mover-test mover-test-rev2 mover-test
 # the checks of a landing, in parallel lines; each sign-off run has its own folder
 ci:
 	$(MAKE) eco-src
-	$(MAKE) -j9 ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-bench ci-base2-mutants
+	$(MAKE) -j11 ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-bench ci-base2-mutants \
+	  ci-rev3 ci-rev3-mutants
 	$(MAKE) base2-check-drop-in base2-check-drop-in-bad
 
 ci-bench:
@@ -403,6 +415,18 @@ ci-base2-mutants:
 	$(MAKE) eco-src
 	signoff run signoff/mgw_base2.toml --only mutants --out build/signoff/ci-base2-mutants
 
+# release 2.1: revision 3 under its configuration's design, bench, coverage and
+# fault, and the new cases failing on revision 2 (the unit benches of revision 3
+# run in ci-sim); its layout is made and checked only by make signoff
+ci-rev3:
+	$(MAKE) rev3-src rev3-rev2-src
+	signoff run signoff/mgw_rev3.toml --only lock,design,bench,coverage,faults --out build/signoff/ci-rev3-bench
+	$(MAKE) rev3-bench-rev2
+
+ci-rev3-mutants:
+	$(MAKE) rev3-src
+	signoff run signoff/mgw_rev3.toml --only mutants --out build/signoff/ci-rev3-mutants
+
 ci-flow:
 	$(MAKE) place
 	$(MAKE) lec-place
@@ -422,3 +446,6 @@ FORCE:
 
 # release 2.0, a new layout of revision 2
 -include flow/base2/base2.mk
+
+# release 2.1, revision 3 made in metal on release 2.0.1
+-include flow/rev3/rev3.mk
