@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through it.
 A second review of the plan added the cases S1 to S5, a review of the
 first signed-off layout (run 008) added C1 to C9, a review of release 1.0
 added D1 and D2, the review of the release 2.0 plan added B1 to B6, and a
-review of release 1.1 added E1 and E2. Each row gives the
+review of release 1.1 added E1 and E2; the review of the release 2.1 plan
+and the finding F1 from the review of release 2.0.1 have a table of their own
+below. Each row gives the
 failing case, its severity, the fix now in the specification or the reason for
 none, and the test or run that covers it.
 
@@ -298,3 +300,78 @@ none, and the test or run that covers it.
      - low
      - The summaries are removed, and new scripts have none.
      - commit ``e723f59``
+
+Review of the release 2.1 plan
+------------------------------
+
+The plan's section on release 2.1 (revision 3 as a metal-only change on release
+2.0.1) was reviewed before design work, with the requirements, the plan and
+release 2.0.1's RTL, specification, flow and checks at hand; that review ran
+nothing. Its ids count within this review: C1 to C3 here are not the C rows of
+the table above. F1 comes from the review of release 2.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - Two of release 2.0.1's own checks cannot pass once a spare is used: its
+       spare check fails a spare whose output drives a net or whose input has
+       left its tie, and a transform mix short of the full revision 2 mix; and
+       2.0.1's sign-off fault patches the line ``pair_err ? 8'd0 : scale``,
+       which revision 3 rewrites, so it no longer applies.
+     - high
+     - Release 2.1 keeps every figure of 2.0.1 except its spare figures. Its
+       spare check (``scripts/spares_rev3.py``) reads the committed lists
+       ``flow/rev3/spares_used.tsv`` and ``flow/rev3/dead_cells.tsv``: free
+       spares tied and open as before, used spares checked as design cells,
+       dead cells listed. A new sign-off fault,
+       ``tests/faults/rev3_error_scale_zero.patch``, keeps a failed pair's
+       scale byte at 0x00 and must fail the revision 3 mover bench.
+     - ``make rev3-checks-layout`` (``check-spares-rev3``) and
+       ``make rev3-checks-bad`` (``check-spares-rev3-bad``, eight bad
+       cases) in runs 019 and 020; the ``faults`` check of ``mgw-rev3`` in
+       run 020
+   * - C2
+     - The drop rule counted a waiting part 0 "refused or taken". A refused
+       part 0 has already had its ``MV_DONE`` with QUEUE_FULL; counting it
+       when it is replaced would add two to ``DROP_COUNT`` for one answered
+       descriptor.
+     - medium
+     - The event is ``take_first`` while a taken part 0 waits
+       (``open_valid``); a refused part 0 is never counted
+       (``doc/interface.rst``, Mover).
+     - ``make rev3-queue-test`` (replaced from the same and from another
+       source, a refused part 0 replaced, a part 1 with a wrong id), the
+       errors and apb runs of the revision 3 bench (``DROP_COUNT`` through
+       APB, saturation at 0xFFFF and clear), and ``make rev3-bench-rev2``,
+       where each of these cases fails on revision 2
+   * - C3
+     - The equivalence job takes its gate hints from the synthesis that made
+       the netlist; hints from revision 3's synthesis match the edited
+       netlist only if it names its inferred gates as 2.0.1's does.
+     - medium
+     - The job takes the hints of release 2.0.1's synthesis
+       (``SYNTH_OUT=build/base2/synth``) with the revision 3 RTL
+       (``LEC_RTL_LIST``), so the names need not match.
+     - ``make rev3-lec`` (equivalent), ``make rev3-lec-bad`` (one gate
+       changed: not equivalent) and ``make rev3-lec-start`` (release
+       2.0.1's own netlist: not equivalent to revision 3), runs 019 and 020
+   * - F1
+     - The idle-power and scan-shift scripts compiled the netlist into a
+       fixed folder; after a compile that was killed, the next run failed on
+       stale precompiled headers until the folder was removed by hand.
+     - medium
+     - ``scripts/gate_sim.py`` compiles into a folder named by a checksum of
+       the simulator's version, its options and its sources, reuses it only
+       when its completion mark exists, and removes any other compile folder
+       first.
+     - ``make base2-check-scan-shift-interrupted``: the check is killed two
+       seconds after its first precompiled header appears and must pass on
+       the next run (commit ``53cce95``: the rerun failed before the change
+       and passed after it)
