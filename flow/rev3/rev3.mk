@@ -78,6 +78,8 @@ views: rev3-views
 rev3-views-update: rev3-views
 	mkdir -p views/rev3
 	$(REV3_VIEW_MAKE) views-update VIEWS_COMMITTED_DIR=views/rev3
+	@# the abstract of every release is release 1.0's views/mgw.lef
+	cmp views/rev3/mgw.lef views/mgw.lef && rm views/rev3/mgw.lef
 rev3-check-views: rev3-views
 	$(REV3_VIEW_MAKE) check-views
 rev3-check-views-bad: rev3-views
@@ -125,17 +127,17 @@ rev3-lecs: rev3-final
 # The project's own checks on the layout of 2.1, with release 2.0's settings. The
 # spare check of 2.0.1 gives way to the one of 2.1, which reads the committed lists
 # of spares used and cells left dead, and the layer comparison with 2.0.1 joins.
-REV3_CHECKS = $(REV3_MAKE) CHECK_DESIGN=$(REV3)/src/design.json SIGNOFF_RUN=build/signoff/mgw-rev3 \
+REV3_CHECK_MAKE = $(REV3_MAKE) CHECK_DESIGN=$(REV3)/src/design.json SIGNOFF_RUN=build/signoff/mgw-rev3 \
   CHECKS_LAYOUT_EXTRA="check-cell-counts check-spares-rev3 check-layer-changes spare-inventory" \
   CHECKS_BAD_EXTRA="check-gates-second-bad check-cell-counts-bad check-spares-rev3-bad check-layer-changes-bad spare-inventory-bad"
 rev3-checks-layout: rev3-final
-	$(REV3_CHECKS) checks-layout
+	$(REV3_CHECK_MAKE) checks-layout
 rev3-checks-bad: rev3-final
-	$(REV3_CHECKS) checks-bad
+	$(REV3_CHECK_MAKE) checks-bad
 rev3-check-hold-inside:
-	$(REV3_CHECKS) check-hold-inside
+	$(REV3_CHECK_MAKE) check-hold-inside
 rev3-enable-slack: rev3-final
-	$(REV3_CHECKS) enable-slack
+	$(REV3_CHECK_MAKE) enable-slack
 
 signoff-rev3-run:
 	signoff run signoff/mgw_rev3.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)

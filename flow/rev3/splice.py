@@ -119,6 +119,18 @@ def main():
             raise SystemExit("splice: the session lost vias of the start")
         vias = routed["VIAS"]
 
+    # The flow's database has the supply pins after the netlist's ports (the power grid
+    # adds them), and the abstract lists pins in the database's order, while the DEF
+    # writer puts them first. The spliced DEF lists them last, so that the database read
+    # from it has the start's order and the abstract stays release 2.0.1's.
+    pin_lines = start["PINS"].splitlines(keepends=True)
+    pins = net_entries(start["PINS"])
+    supply = [entry for _, entry in pins if "+ SPECIAL" in entry.splitlines()[0]]
+    if len(supply) != 2:
+        raise SystemExit(f"splice: {len(supply)} supply pins in PINS, 2 expected")
+    pins_text = pin_lines[0] + "".join(entry for _, entry in pins if entry not in supply) + "".join(supply) \
+        + pin_lines[-1]
+
     count_line = start["NETS"].splitlines(keepends=True)[0]
     nets = re.sub(r"\d+", str(len(merged)), count_line, count=1) + "".join(merged) + "END NETS\n"
     with open(args.out, "w") as out:
@@ -127,6 +139,8 @@ def main():
                 out.write(nets)
             elif name == "VIAS":
                 out.write(vias)
+            elif name == "PINS":
+                out.write(pins_text)
             else:
                 out.write(text)
     print(f"splice: {taken} nets of the start routed anew, {len(new)} new nets, {len(held)} nets held in the session")
