@@ -21,9 +21,11 @@ global_route -start_incremental
 
 # scale byte of a failed pair
 # The scale is clamped - 8. Forcing clamped to 7 on a pair error gives 0xFF, so
-# each clamped bit gets one gate between its flop and the scale logic: bits 0 to
-# 2 are forced high, bits 3 to 7 low. The flops give QN, so the forced value is
-# built on the complement. The pair error then no longer masks the scale.
+# each clamped bit gets a gate between its flop and the scale logic: bits 0 to 2
+# are forced high, bits 3 to 7 low. Each flop's QN drives an inverter whose true
+# value feeds its own hold multiplexer, which keeps the flop's value, and the
+# scale logic, which takes the forced value; a few scale gates take QN itself.
+# The pair error then no longer masks the scale.
 set pair_error [find_inst {u_mover.xform.pair_err$_DFFE_PP_}]
 set pair_error_n [pin_net $pair_error QN]
 set mask_gates [scale_mask_gates $pair_error_n]
@@ -31,15 +33,24 @@ set pair_error_high [spare_gate xform inv [list [list A $pair_error_n]] rev3_pai
 for {set bit 0} {$bit < 8} {incr bit} {
   set flop [find_inst "u_mover.xform.clamped\[$bit\]\$_DFFE_PP_"]
   set clamped_n [pin_net $flop QN]
-  set loads [functional_loads $clamped_n]
+  lassign [scale_fork $flop] clamped q_loads qn_loads
   if {$bit < 3} {
-    set forced [spare_gate xform and2 [list [list A $clamped_n] [list B $pair_error_n]] rev3_clamped_n_$bit \
-      "clamped\[$bit\] high on a pair error"]
+    set true_gate [list or2 [list [list A $clamped] [list B $pair_error_high]] "clamped\[$bit\] high on a pair error"]
+    set complement_gate [list and2 [list [list A $clamped_n] [list B $pair_error_n]] \
+      "clamped\[$bit\] high on a pair error, complement"]
   } else {
-    set forced [spare_gate xform or2 [list [list A $clamped_n] [list B $pair_error_high]] rev3_clamped_n_$bit \
-      "clamped\[$bit\] low on a pair error"]
+    set true_gate [list and2 [list [list A $clamped] [list B $pair_error_n]] "clamped\[$bit\] low on a pair error"]
+    set complement_gate [list or2 [list [list A $clamped_n] [list B $pair_error_high]] \
+      "clamped\[$bit\] low on a pair error, complement"]
   }
-  move_loads $loads $forced
+  if {[llength $q_loads]} {
+    lassign $true_gate kind inputs point
+    move_loads $q_loads [spare_gate xform $kind $inputs rev3_clamped_$bit $point]
+  }
+  if {[llength $qn_loads]} {
+    lassign $complement_gate kind inputs point
+    move_loads $qn_loads [spare_gate xform $kind $inputs rev3_clamped_n_$bit $point]
+  }
 }
 foreach gate $mask_gates {
   lassign $gate inst pin other

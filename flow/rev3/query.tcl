@@ -135,6 +135,66 @@ proc reached_registers {net} {
   dict keys $registers
 }
 
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  error "rev3: [$inst getName] drives no net"
+}
+
+proc check_scale_only {registers what} {
+  foreach register $registers {
+    if {![string match {u_mover.xform.scale_data*} $register]} {
+      error "rev3: $what reaches $register, which is no scale register"
+    }
+  }
+}
+
+# The loads of a clamped register that the scale change moves. Its QN drives one
+# inverter whose output, the true value, goes to the register's own hold
+# multiplexer and to the scale logic; other loads of QN go to the scale logic
+# alone. Returns the true net, the loads on it that reach scale registers only, and
+# the loads on QN that do; fails on a load that reaches both the register and other
+# registers, or registers other than the scale bytes.
+proc scale_fork {flop} {
+  set own [$flop getName]
+  set qn [pin_net $flop QN]
+  set fork {}
+  set qn_loads {}
+  foreach iterm [functional_loads $qn] {
+    set inst [$iterm getInst]
+    if {[is_register $inst]} { error "rev3: $own QN drives the register [$inst getName]" }
+    set reached [reached_registers [output_net $inst]]
+    if {[lsearch -exact $reached $own] >= 0} {
+      if {[llength $fork] || ![string match INVx* [[$inst getMaster] getName]]} {
+        error "rev3: $own QN has no single inverter towards its own input"
+      }
+      set fork $inst
+      continue
+    }
+    check_scale_only $reached "$own QN load [$inst getName]"
+    lappend qn_loads $iterm
+  }
+  if {![llength $fork]} { error "rev3: $own QN has no inverter towards its own input" }
+  set q [output_net $fork]
+  set q_loads {}
+  set feedback 0
+  foreach iterm [functional_loads $q] {
+    set inst [$iterm getInst]
+    if {[is_register $inst]} { error "rev3: the true value of $own drives the register [$inst getName]" }
+    set reached [reached_registers [output_net $inst]]
+    if {$reached eq [list $own]} {
+      incr feedback
+      continue
+    }
+    if {[lsearch -exact $reached $own] >= 0} { error "rev3: [$inst getName] reaches $own and other registers" }
+    check_scale_only $reached "$own true load [$inst getName]"
+    lappend q_loads $iterm
+  }
+  if {$feedback != 1} { error "rev3: $own has $feedback hold multiplexers on its true value, 1 expected" }
+  list $q $q_loads $qn_loads
+}
+
 # gates of the pair error that feed only scale registers: each is an AND2 of the
 # error's complement and the write term
 proc scale_mask_gates {pair_error_n} {
