@@ -14,6 +14,8 @@ ROUTING = {'ROUTED', 'FIXED', 'COVER', 'NOSHIELD'}
 SPECIAL_ROUTING = {'ROUTED', 'FIXED', 'COVER', 'SHIELD'}
 SPECIAL_PATH_OPTIONS = {'SHAPE', 'STYLE', 'MASK'}
 TECH_LEF = 'asap7_tech_1x_201209.lef'
+# suffix of the rows that count the metal enclosures of the nets' vias
+VIA_METAL = '/via'
 
 
 class Unreadable(Exception):
@@ -192,7 +194,9 @@ def regular_wiring(reader, vias, net, rule, shapes):
                     raise Unreadable(f'{reader.where}: via {name} before a point')
                 orient = reader.take() if reader.peek() in ORIENTS else 'N'
                 for via_layer in vias[name]:
-                    shapes.append(('via', via_layer, name, orient, mask, last[0], last[1]))
+                    # a via's metal enclosures count apart from the wires of their metal
+                    kind = 'via metal' if via_layer.startswith('M') else 'via'
+                    shapes.append((kind, via_layer, name, orient, mask, last[0], last[1]))
                 layer = other_metal(vias[name], layer)
                 mask = ''
 
@@ -457,7 +461,10 @@ class Layout:
 def by_layer(counter):
     layers = collections.Counter()
     for shape, number in counter.items():
-        layers[shape[0] if shape[0] not in ('wire', 'rect', 'via', 'line') else shape[1]] += number
+        if shape[0] == 'via metal':
+            layers[shape[1] + VIA_METAL] += number
+        else:
+            layers[shape[0] if shape[0] not in ('wire', 'rect', 'via', 'line') else shape[1]] += number
     return layers
 
 
@@ -550,11 +557,13 @@ def main():
         totals[role] = counts
     layers = LAYERS + sorted((set(totals['start']) | set(totals['final'])) - set(LAYERS))
     print(f'shapes by layer, {options.start} to {options.final} (nets, special nets, pins, fill; '
-          f'a via counts on its cut layer and both metals)')
+          f'a via counts on its cut layer and both metals, and in the nets its metals count in the rows '
+          f'"M<n>{VIA_METAL}": they change with the cut layer, which is judged, while whether they change '
+          f'the metal\'s mask is left to the mask comparison of the GDS)')
     print(f'{"layer":6} {"start":>9} {"final":>9} {"added":>7} {"removed":>7}  allowed')
     outside = []
     for layer in layers:
-        allowed = layer in options.allowed
+        allowed = layer in options.allowed or layer.endswith(VIA_METAL)
         print(f'{layer:6} {totals["start"][layer]:9d} {totals["final"][layer]:9d} {added_shapes[layer]:7d} '
               f'{removed_shapes[layer]:7d}  {"yes" if allowed else "no"}')
         if (added_shapes[layer] or removed_shapes[layer]) and not allowed:

@@ -3,6 +3,8 @@
 
 REV3_START_DEF ?= build/base2/6_final.def
 REV3_DEF ?= build/rev3/6_final.def
+REV3_START_GDS ?= build/base2/6_final.gds
+REV3_GDS ?= build/rev3/6_final.gds
 REV3_CHECKS := build/rev3/checks
 REV3_CASES := $(REV3_CHECKS)/cases
 REV3_LAYERS := M2 M3 M4 V1 V2 V3
@@ -10,7 +12,7 @@ SPARES_USED ?= flow/rev3/spares_used.tsv
 DEAD_CELLS ?= flow/rev3/dead_cells.tsv
 
 REV3_CHECK_TARGETS := check-layer-changes check-layer-changes-bad check-spares-rev3 check-spares-rev3-bad \
-  spare-inventory spare-inventory-bad
+  spare-inventory spare-inventory-bad check-mask-layers check-mask-layers-bad
 .PHONY: $(REV3_CHECK_TARGETS)
 $(REV3_CHECK_TARGETS): CHECKS = $(REV3_CHECKS)
 
@@ -81,3 +83,28 @@ spare-inventory-bad:
 	  --used $(REV3_CASES)/absent.tsv --out $(REV3_CASES)/spare_inventory.txt,absent.tsv is missing)
 	@$(call refuse,spare_inventory,inventory_not_spare,$(SPARE_INVENTORY) --def $(REV3_START_DEF) \
 	  --used tests/cases/spares_rev3_not_spare.tsv --out $(REV3_CASES)/spare_inventory.txt,names _069921_. which is no spare)
+
+# The masks by layer: the merged GDS of 2.1 against 2.0.1's, layer by layer after
+# flattening. A via's metal enclosure inside a cell's pin leaves the metal's mask as
+# it was; the sign-off's frozen check counts it as a change of that metal.
+MASK_COMPARE = QT_QPA_PLATFORM=offscreen timeout 1800 klayout -zz -r scripts/mask_compare.py -rd top=mgw \
+  -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd allowed="$(REV3_LAYERS)" -rd start=$(REV3_START_GDS)
+GDS_EDIT = QT_QPA_PLATFORM=offscreen klayout -zz -r tests/cases/gds_edit.py -rd top=mgw -rd source=$(REV3_GDS)
+check-mask-layers:
+	@$(call judge,mask_compare,$(MASK_COMPARE) -rd final=$(REV3_GDS))
+
+# an M1 box beside the cells' M1 and an M5 box must fail, the same M1 box within a
+# cell's M1 pin must pass; a missing and an unreadable GDS fail
+check-mask-layers-bad:
+	@mkdir -p $(REV3_CASES)
+	@for case in m1_inside m1_outside m5; do \
+	  $(GDS_EDIT) -rd case=$$case -rd out=$(REV3_CASES)/mask_$$case.gds || exit 1; \
+	done
+	@$(call refuse,mask_compare,mask_m1_outside,$(MASK_COMPARE) -rd final=$(REV3_CASES)/mask_m1_outside.gds,masks outside .* changed: M1 drawing .1 polygons)
+	@$(call refuse,mask_compare,mask_m5,$(MASK_COMPARE) -rd final=$(REV3_CASES)/mask_m5.gds,masks outside .* changed: M5 drawing .1 polygons)
+	@$(call refuse,mask_compare,mask_absent,$(MASK_COMPARE) -rd final=$(REV3_CASES)/absent.gds,absent.gds is missing)
+	@$(call refuse,mask_compare,mask_unreadable,$(MASK_COMPARE) -rd final=tests/cases/checks_unparsable.def,cannot be read)
+	@$(MASK_COMPARE) -rd final=$(REV3_CASES)/mask_m1_inside.gds > $(REV3_CASES)/mask_m1_inside.log 2>&1 \
+	  && grep -q '^PASS mask_compare:' $(REV3_CASES)/mask_m1_inside.log \
+	  || { tail -3 $(REV3_CASES)/mask_m1_inside.log; echo "mask_compare did not pass on mask_m1_inside"; exit 1; }
+	@echo "mask_compare passes on mask_m1_inside: an M1 box within a cell's M1 pin leaves the mask as it was"
