@@ -4,7 +4,7 @@ REV3_MAKE = $(MAKE) --no-print-directory FLOW_BASE=base2 BUILD=$(REV3) DESIGN_JS
 REV3_LAYOUT := $(addprefix $(REV3)/6_final.,odb def gds v spef)
 
 .PHONY: rev3-synth rev3-final rev3-spares-update rev3-check-spares-list rev3-views rev3-views-update \
-        rev3-check-views rev3-check-views-bad rev3-lec rev3-lec-bad rev3-lec-start rev3-checks-layout \
+        rev3-check-views rev3-check-views-bad rev3-gate-names rev3-gate-names-bad rev3-lec rev3-lec-bad rev3-lec-start rev3-checks-layout \
         rev3-lecs rev3-checks-bad rev3-check-hold-inside rev3-enable-slack signoff-rev3-run
 
 # synthesis of revision 3 with release 2.0.1's settings: sign-off's equivalence
@@ -56,9 +56,19 @@ $(REV3)/6_final.png: $(REV3)/picture.sum
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(REV3)/logs/6_picture.log 2>&1 \
 	  || { tail -5 $(REV3)/logs/6_picture.log; exit 1; }
 
+# the change against 2.0.1: wiring added and removed on M2 to M4, and the spares used
+$(eval $(call rev3_inputs,change_picture,$(REV3)/6_final.gds $(BASE2)/6_final.gds $(REV3)/6_final.def \
+  flow/rev3/spares_used.tsv flow/rev3/change_picture.py))
+$(REV3)/6_change.png: $(REV3)/change_picture.sum
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/rev3/change_picture.py -rd start=$(BASE2)/6_final.gds \
+	  -rd final=$(REV3)/6_final.gds -rd def_path=$(REV3)/6_final.def -rd used=flow/rev3/spares_used.tsv \
+	  -rd platform=$(PLATFORM_DIR) -rd out=$@ > $(REV3)/logs/6_change_picture.log 2>&1 \
+	  || { tail -5 $(REV3)/logs/6_change_picture.log; exit 1; }
+	@tail -1 $(REV3)/logs/6_change_picture.log
+
 rev3-final: eco-src
 	$(BASE2_MAKE) final
-	$(MAKE) --no-print-directory $(REV3)/6_final.odb $(REV3)/6_final.png rev3-check-spares-list
+	$(MAKE) --no-print-directory $(REV3)/6_final.odb $(REV3)/6_final.png $(REV3)/6_change.png rev3-check-spares-list
 
 # the spares put to use and the dead cells are committed; the edit must give the same lists
 rev3-check-spares-list: $(REV3)/6_1_route.def
@@ -86,40 +96,50 @@ rev3-check-views-bad: rev3-views
 	$(REV3_VIEW_MAKE) check-views-bad
 
 # Equivalence of the edited netlist with revision 3's RTL. The netlist keeps release
-# 2.0.1's inferred clock gates, so the job takes the gate hints of 2.0.1's synthesis.
-rev3-lec: $(REV3)/6_final.odb rev3-src
+# 2.0.1's inferred clock gates, and the job takes the hints of revision 3's synthesis,
+# which names its gates as 2.0.1's does and puts each before the same registers: the
+# comparison of both synthesized netlists must pass first.
+GATE_NAMES = $(PYTHON) scripts/gate_names.py --hints $(REV3)/1_synth.v
+rev3-gate-names: rev3-synth
 	@mkdir -p $(REV3)/lec
-	@printf '%s\n' $$(python3 -c "import json; print(' '.join(json.load(open('$(REV3)/src/design.json'))['files']))") \
-	  > $(REV3)/lec/rtl.f
+	@$(GATE_NAMES) --made $(BASE2)/1_synth.v | tee $(REV3)/lec/gate_names.log; grep -q '^PASS gate_names:' $(REV3)/lec/gate_names.log
+
+# a gate renamed and a register moved to another gate must fail the comparison
+rev3-gate-names-bad: rev3-synth
+	@mkdir -p $(REV3)/lec
+	@for case in renamed moved; do \
+	  $(PYTHON) tests/cases/gate_names_edit.py $$case $(BASE2)/1_synth.v $(REV3)/lec/gates_$$case.v || exit 1; \
+	  if $(GATE_NAMES) --made $(REV3)/lec/gates_$$case.v > $(REV3)/lec/gates_$$case.log 2>&1 \
+	    || ! grep -q '^FAIL gate_names:' $(REV3)/lec/gates_$$case.log; then \
+	    cat $(REV3)/lec/gates_$$case.log; echo "gate_names did not fail on the $$case gate"; exit 1; fi; \
+	  echo "gate_names fails on the $$case gate: $$(cut -c1-140 $(REV3)/lec/gates_$$case.log)"; \
+	done
+
+rev3-lec: $(REV3)/6_final.odb rev3-gate-names
 	LEC_DATABASE=$(REV3)/6_final.odb LEC_NETLIST=$(REV3)/lec/final.v \
 	  $(call pnr,flow/lec_netlist.tcl,$(REV3)/lec/final_netlist.log)
-	SYNTH_OUT=$(BASE2)/synth LEC_RTL_LIST=$(REV3)/lec/rtl.f $(call lec,$(REV3)/lec/final.v,$(REV3)/lec/final)
+	SYNTH_OUT=$(REV3)/synth $(call lec,$(REV3)/lec/final.v,$(REV3)/lec/final)
 
 # the same job must refuse release 2.0.1's own netlist, which keeps revision 2
-rev3-lec-start: $(BASE2)/6_final.odb rev3-src
-	@mkdir -p $(REV3)/lec
-	@printf '%s\n' $$(python3 -c "import json; print(' '.join(json.load(open('$(REV3)/src/design.json'))['files']))") \
-	  > $(REV3)/lec/rtl.f
+rev3-lec-start: $(BASE2)/6_final.odb rev3-gate-names
 	LEC_DATABASE=$(BASE2)/6_final.odb LEC_NETLIST=$(REV3)/lec/start.v \
 	  $(call pnr,flow/lec_netlist.tcl,$(REV3)/lec/start_netlist.log)
-	@status=0; SYNTH_OUT=$(BASE2)/synth LEC_RTL_LIST=$(REV3)/lec/rtl.f $(call lec,$(REV3)/lec/start.v,$(REV3)/lec/start) \
-	  || status=$$?; \
+	@status=0; SYNTH_OUT=$(REV3)/synth $(call lec,$(REV3)/lec/start.v,$(REV3)/lec/start) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "expected exit 1 (not equivalent) on release 2.0.1's netlist, got $$status"; exit 1; fi; \
 	echo "the equivalence check refused release 2.0.1's netlist against revision 3"
 
 # and a gate changed in the edited netlist
-rev3-lec-bad: $(REV3)/6_final.odb rev3-src
-	@mkdir -p $(REV3)/lec
+rev3-lec-bad: $(REV3)/6_final.odb rev3-gate-names
 	LEC_DATABASE=$(REV3)/6_final.odb LEC_NETLIST=$(REV3)/lec/final_bad.v LEC_CASE=tests/cases/lec_bad_gate.tcl \
 	  $(call pnr,flow/lec_netlist.tcl,$(REV3)/lec/final_bad_netlist.log)
 	@grep lec_bad_gate: $(REV3)/lec/final_bad_netlist.log
-	@status=0; SYNTH_OUT=$(BASE2)/synth LEC_RTL_LIST=$(REV3)/lec/rtl.f $(call lec,$(REV3)/lec/final_bad.v,$(REV3)/lec/final_bad) \
-	  || status=$$?; \
+	@status=0; SYNTH_OUT=$(REV3)/synth $(call lec,$(REV3)/lec/final_bad.v,$(REV3)/lec/final_bad) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "expected exit 1 (not equivalent) on the changed gate, got $$status"; exit 1; fi; \
 	echo "the equivalence check caught the gate changed by tests/cases/lec_bad_gate.tcl"
 
 # the three equivalence jobs one after the other: each holds the whole netlist
 rev3-lecs: rev3-final
+	$(MAKE) --no-print-directory rev3-gate-names-bad
 	$(MAKE) --no-print-directory rev3-lec
 	$(MAKE) --no-print-directory rev3-lec-bad
 	$(MAKE) --no-print-directory rev3-lec-start
