@@ -1,12 +1,10 @@
 #!/bin/sh
 # tools/lec.sh NETLIST FOLDER: proves the netlist equal to the RTL that synthesis read
-# in $SYNTH_OUT (or that $LEC_RTL_LIST lists), and exits with the checker's own status
+# in $SYNTH_OUT, and exits with the checker's own status
 set -eu
 netlist=$1
 folder=$2
 synth=${SYNTH_OUT:?SYNTH_OUT must name the synthesis folder}
-# the RTL of another synthesis run may stand in for the one that made the hints
-rtl_list=${LEC_RTL_LIST:-$synth/rtl.f}
 root=$(pwd)
 
 # The checker refuses a path through a symbolic link and inputs in its working
@@ -31,7 +29,7 @@ lib_flags=""
 for lib in $libraries $macros; do lib_flags="$lib_flags --lib $lib"; done
 gatesyn ref --top mgw $lib_flags --blackbox fakeregfile_64x64 --blackbox fakeram_256x128 \
   --remove-port scan_out -o "$work/in/ref.v" --findings "$work/in/findings.txt" \
-  $(cat "$rtl_list") > "$work/ref.log" 2>&1 || {
+  $(cat "$synth/rtl.f") > "$work/ref.log" 2>&1 || {
   tail -20 "$work/ref.log"
   echo "the reference could not be written"
   exit 1
