@@ -468,6 +468,26 @@ def by_layer(counter):
     return layers
 
 
+def wire_length(counter):
+    """Length in database units of the wire segments of a counter of net shapes, by layer."""
+    lengths = collections.Counter()
+    for shape, number in counter.items():
+        if shape[0] == 'line':
+            lengths[shape[1]] += (shape[7] - shape[6]) * number
+        elif shape[0] == 'wire':
+            (x1, y1, _), (x2, y2, _) = shape[4], shape[5]
+            lengths[shape[1]] += (abs(x2 - x1) + abs(y2 - y1)) * number
+    return lengths
+
+
+def database_units(header):
+    for line in header:
+        words = line.split()
+        if words[:3] == ['UNITS', 'DISTANCE', 'MICRONS']:
+            return int(words[3].rstrip(';'))
+    raise Unreadable('the DEF has no UNITS DISTANCE MICRONS statement')
+
+
 def statement_changes(start, final):
     before = collections.Counter(' '.join(tokens) for tokens in start)
     after = collections.Counter(' '.join(tokens) for tokens in final)
@@ -532,6 +552,8 @@ def main():
         faults.append(f'{len(retyped)} nets changed their properties, {net} from "{" + ".join(start.nets[net][1])}" '
                       f'to "{" + ".join(final.nets[net][1])}"')
     changed = {}
+    wire_added = collections.Counter()
+    wire_removed = collections.Counter()
     added_shapes = collections.Counter()
     removed_shapes = collections.Counter()
     for net in sorted(set(start.nets) | set(final.nets)):
@@ -541,6 +563,8 @@ def main():
             continue
         plus, minus = by_layer(after - before), by_layer(before - after)
         changed[net] = (plus, minus)
+        wire_added += wire_length(after - before)
+        wire_removed += wire_length(before - after)
         added_shapes += plus
         removed_shapes += minus
     for before, after in ((start.special, final.special), (start.pins, final.pins), (start.fill, final.fill)):
@@ -585,6 +609,15 @@ def main():
         print(f'  {net} ({state}): {layers_text}')
     if len(listed) < len(changed):
         print(f'  and {len(changed) - len(listed)} more')
+    try:
+        unit = database_units(final.header)
+    except Unreadable as error:
+        print(f'FAIL layer_changes: {error}')
+        return 1
+    print('wire of the nets in um, added and removed (segments joined where they meet): ' + ', '.join(
+        f'{layer} +{wire_added[layer] / unit:.2f}/-{wire_removed[layer] / unit:.2f}' for layer in LAYERS
+        if wire_added[layer] or wire_removed[layer]) + f'; in all +{sum(wire_added.values()) / unit:.2f}'
+        f'/-{sum(wire_removed.values()) / unit:.2f}')
     quiet = sorted(set(connected) - set(changed))
     if quiet:
         print(f'{len(quiet)} nets changed their pin list without a change of wiring, {quiet[0]} among them')
