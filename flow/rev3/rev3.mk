@@ -148,8 +148,8 @@ rev3-lecs: rev3-final
 # spare check of 2.0.1 gives way to the one of 2.1, which reads the committed lists
 # of spares used and cells left dead, and the layer comparison with 2.0.1 joins.
 REV3_CHECK_MAKE = $(REV3_MAKE) CHECK_DESIGN=$(REV3)/src/design.json SIGNOFF_RUN=build/signoff/mgw-rev3 \
-  CHECKS_LAYOUT_EXTRA="check-cell-counts check-spares-rev3 check-layer-changes spare-inventory" \
-  CHECKS_BAD_EXTRA="check-gates-second-bad check-cell-counts-bad check-spares-rev3-bad check-layer-changes-bad spare-inventory-bad"
+  CHECKS_LAYOUT_EXTRA="check-cell-counts check-spares-rev3 check-layer-changes check-mask-layers spare-inventory" \
+  CHECKS_BAD_EXTRA="check-gates-second-bad check-cell-counts-bad check-spares-rev3-bad check-layer-changes-bad check-mask-layers-bad spare-inventory-bad"
 rev3-checks-layout: rev3-final
 	$(REV3_CHECK_MAKE) checks-layout
 rev3-checks-bad: rev3-final
