@@ -68,3 +68,26 @@ mgw-rev2,setup_slack_ns,0.022719
 mgw-rev2,synth_cells,74120
 mgw-rev2,timed_endpoints,89983
 mgw-rev2,wire_length_um,643667
+mgw-rev3,bench_copy_granules_per_cycle,1
+mgw-rev3,bench_idle_end_ns,5155.5
+mgw-rev3,bench_idle_start_ns,715.5
+mgw-rev3,bench_inbound_drop_flits_per_cycle,1
+mgw-rev3,bench_inbound_flits_per_cycle,0.7519
+mgw-rev3,bench_load_end_ns,11795.9
+mgw-rev3,bench_load_start_ns,9133.7
+mgw-rev3,bench_read_granules_per_cycle,0.9998
+mgw-rev3,bench_read_latency_cycles,9
+mgw-rev3,bench_transform_latency_cycles,13
+mgw-rev3,cell_area_um2,12584.9
+mgw-rev3,core_area_um2,32978.2
+mgw-rev3,die_area_um2,33783.6
+mgw-rev3,excepted_endpoints,680
+mgw-rev3,exceptions,32
+mgw-rev3,hold_slack_ns,0.010605
+mgw-rev3,max_delays_ns,1.888
+mgw-rev3,period_ns,0.888
+mgw-rev3,power_mw,68.1809
+mgw-rev3,setup_slack_ns,0.076771
+mgw-rev3,synth_cells,60097
+mgw-rev3,timed_endpoints,90743
+mgw-rev3,wire_length_um,591963
