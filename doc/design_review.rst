@@ -356,11 +356,14 @@ the table above. F1 comes from the review of release 2.0.1.
        the netlist; hints from revision 3's synthesis match the edited
        netlist only if it names its inferred gates as 2.0.1's does.
      - medium
-     - The job takes the hints of release 2.0.1's synthesis
-       (``SYNTH_OUT=build/base2/synth``) with the revision 3 RTL
-       (``LEC_RTL_LIST``), so the names need not match.
-     - ``make rev3-lec`` (equivalent), ``make rev3-lec-bad`` (one gate
-       changed: not equivalent) and ``make rev3-lec-start`` (release
+     - The job takes the hints of revision 3's synthesis, and
+       ``scripts/gate_names.py`` first checks that it names its 382 inferred
+       gates as 2.0.1's synthesis does, each before the same registers. The
+       other way, 2.0.1's hints with the revision 3 RTL, gave no answer after
+       883 s (``tools/README.rst``).
+     - ``make rev3-gate-names`` and its bad cases (a renamed gate, a moved
+       register), ``make rev3-lec`` (equivalent), ``make rev3-lec-bad`` (one
+       gate changed: not equivalent) and ``make rev3-lec-start`` (release
        2.0.1's own netlist: not equivalent to revision 3), runs 019 and 020
    * - F1
      - The idle-power and scan-shift scripts compiled the netlist into a

@@ -135,6 +135,39 @@ there. For an integrator:
 Figures of release 2.0.1 are from run 017
 (``runs/017-release-2.0-hold-buffers.rst``) and its views.
 
+Release 2.1
+-----------
+
+Release 2.1 is revision 3 of the function made in metal on release 2.0.1's
+routed layout (``doc/plan.rst``, Release 2.1). Every cell of 2.0.1 keeps its
+place and master; 16 of its spare cells are wired in on M2 to M4 with the vias
+V1 to V3. Outline, pins, supply pins, grid, abstract (``views/mgw.lef``), clock
+tree and scan chains are release 2.0.1's, so it replaces release 2.0.1, 2.0 or
+either 1.x release in the top without a change there. For an integrator:
+
+* Function (``doc/interface.rst``, revision 3): a transform pair with a read
+  error on either beat now gives the scale byte 0xFF, the E8M0 NaN, instead of
+  0x00; the rest of the output granule is as before (every strobe off, or zeros
+  to a node). A taken part 0 that a newer part 0 replaces before its part 1
+  arrives is now counted once in ``DROP_COUNT``. ``ID`` reads 0x4D475703, which
+  is how software tells revision 3 from revision 2 (0x4D475702).
+* Masks: the base layers, M1, V4 and the layers above it are release 2.0.1's;
+  M2, M3, M4, V1, V2 and V3 change (``make check-mask-layers``, an XOR of the
+  merged GDS layer by layer against 2.0.1's).
+* The timing models, SDCs, netlist, SPEF, database and GDS are new, built by
+  ``make rev3-views``; the small text views in ``views/rev3/`` are release
+  2.1's. The clock latencies per region (``views/rev3/mgw_clock_tree.rpt``)
+  are 2.0.1's within 0.1 ps. The ``apb_prdata`` bits that read 1 in ``ID``
+  leave later, since the ``ID`` select register now also drives the new gate
+  of bit 0: in ``views/rev3/mgw_func_ss.lib`` the first rising clock-to-output
+  entry of ``apb_prdata[26]`` is 426.3 ps against 391.6 ps in
+  ``views/base2/mgw_func_ss.lib``, and that of ``apb_prdata[0]``, which now
+  passes the spare OR2, 353.1 ps against 277.8 ps, of a 5,000 ps ``apb_clk``
+  period.
+* The shift SDC names another register clock pin as the reference of its port
+  delays, the one that the view script picks on 2.1's timing; the values of
+  the delays are those of 2.0.1.
+
 The small text views are committed in ``views/``. Sign-off's ``rebuilt`` check
 proves each equal to a fresh ``make views``. The others are built into
 ``build/mgw/views/`` and are listed with their SHA-256 sums in the release

@@ -590,3 +590,144 @@ Utilization
 The core is release 1.0's, 148.23 x 222.48 um, so the die, macro places, pins
 and grid repeat. The smaller netlist starts at 50.0% instead of 54%, and the
 room goes to the spares and to hold and repair buffers.
+
+Release 2.1: revision 3 in metal
+--------------------------------
+
+Release 2.1 is revision 3 (``doc/interface.rst``) made on release 2.0.1's
+routed database as a metal-only change: every cell keeps its place and master,
+16 spare cells are wired in, and only M2 to M4 with the vias V1 to V3 change.
+``flow/rev3/edit.tcl`` makes the edit on ``build/base2/6_final.odb``,
+``flow/rev3/splice.py`` puts the routed nets of the change into 2.0.1's DEF and
+``flow/rev3/final.tcl`` writes the layout of ``build/rev3/`` (``make
+rev3-final``). Figures in this section are from the build of run 019
+(``runs/019-release-2.1-change.rst``).
+
+Edit points
+~~~~~~~~~~~
+
+The points where revision 3 differs from 2.0.1's netlist were found by register
+and by cone, from the registers that the RTL change reads and writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Revision 2 netlist
+     - Edit
+   * - scale bytes, ``scale = clamped - 8`` into the 256 ``scale_data`` bits
+     - two AND2 gates of ``pair_err``'s complement mask the scale, so a failed
+       pair gives 0x00
+     - each ``clamped`` bit is forced, for the scale logic only, to the value
+       of 7 on a pair error (bits 0 to 2 high, 3 to 7 low), so the scale is
+       0xFF; the two mask gates take their other input on the pin that took
+       the mask. Each ``clamped`` flop's QN drives an inverter whose true
+       value feeds both its own hold multiplexer and the scale logic: the
+       multiplexer stays on the true value, and the scale loads move to an OR2
+       or AND2 with the pair error (8 gates on the true side, 3 on QN for the
+       scale gates that take QN itself), with one spare inverter for the pair
+       error's true polarity
+   * - drop flag of the descriptor queue
+     - an AND4 sums the part 1 terms into ``drop``
+     - ``take_first`` (AND2 of the queue's take and its part 1 complement), a
+       replaced part 0 (AND3 of ``take_first``, ``open_valid`` and the
+       queue's running reset), and an OR2 of both into ``drop``'s D
+   * - ``ID`` bit 0
+     - the read mux gives 0 in bit 0 of ``ID``
+     - an OR2 of the read mux's bit 0 and the ``ID`` select register before
+       the port buffer of ``apb_prdata[0]``
+
+No cell lost its function, so no cell is left dead (``flow/rev3/dead_cells.tsv``
+is empty), and no flop is added: every flop stays on its scan chain and the 32
+spare flops stay unused. A first edit moved every load of the ``clamped``
+flops' inverters to the forced value, its hold multiplexer's too; sign-off's
+``equiv`` found the eight ``clamped`` registers' next states changed, and the
+edit now keeps the hold path apart.
+
+Spares used
+~~~~~~~~~~~
+
+``flow/rev3/spares_used.tsv`` lists the 16 spares, which the edit takes nearest
+first among the free spares of their kind whose tie nets lie on M2 to M4: 12
+at the transform (1 INV, 6 OR2, 5 AND2, 3 of them SLVT), 3 in grid cluster
+``grid_0_2`` next to the queue (AND2, AND3, OR2) and 1 OR2 in ``grid_1_0``
+next to the APB port buffers. ``make rev3-check-spares-list`` compares each
+build's list with the committed one.
+
+Masks and wiring
+~~~~~~~~~~~~~~~~
+
+51 nets changed their wiring: 35 of 2.0.1's nets that gained or lost a pin
+and 16 new ones. The router saw every other net within 5 um of the change as
+fixed special wiring, and the splice takes only the change's nets from its
+session, so no other net moved. By ``make check-layer-changes`` (shapes of the
+DEFs, joined where they meet):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes added
+     - Shapes removed
+     - Wire added, removed (um)
+   * - M2
+     - 198
+     - 118
+     - 91.8, 56.1
+   * - M3
+     - 234
+     - 85
+     - 358.2, 38.3
+   * - M4
+     - 92
+     - 18
+     - 152.7, 48.2
+   * - V1, V2, V3
+     - 94, 260, 185
+     - 80, 124, 38
+     - -
+   * - M1, V4 to V6, M5 to M7
+     - 0
+     - 0
+     - -
+
+The new V1 vias land on the cells' M1 pins, and their M1 enclosures lie within
+the pins: ``make check-mask-layers`` finds the merged GDS's M1, like every
+layer but M2 to M4 and V1 to V3, equal to 2.0.1's.
+
+New paths
+~~~~~~~~~
+
+The new paths were timed on 2.0.1 before the edit and after it, in the layout
+tool with the flow's SS and FF libraries and the extracted parasitics
+(``build/rev3/reports/rev3_paths_before.rpt`` and ``rev3_paths_after.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup slack before, after (ps)
+     - Hold slack before, after (ps)
+   * - ``pair_err`` to the ``scale_data`` bits
+     - +280.6, +54.8
+     - +74.7, +121.0
+   * - ``open_valid`` to ``drop``
+     - +586.3, +495.3
+     - +80.6, +86.8
+   * - ``ID`` select to ``apb_prdata[0]``
+     - +1,962.7, +1,840.6
+     - +126.8, +131.2
+
+The scale path is now the layout's worst setup path in the flow's timing
+(+54.8 ps; 2.0.1's worst was +78.4 ps); it needed no spare buffer.
+
+Spares left
+~~~~~~~~~~~
+
+By ``make spare-inventory``, 898 of the 914 spare cells (the 32 spare flops
+among them) stay free, beside the 516 tie cells of the groups. The transform's
+group keeps 137 of its 149 gates; its free gates within 30 um of
+the transform would still take the 147 gates of revision 2, 145 of their own
+kind and 2 by substitution. ``grid_0_2`` and ``grid_1_0`` keep 18 and 20 gates
+and take a change of about 8 gates of revision 2's kinds, the other 28
+clusters as before (10 to 17 gates).
