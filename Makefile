@@ -389,11 +389,13 @@ ci-eco:
 
 # release 2.0: its configuration's design, bench, coverage and mutants, and its flow
 # through placement with the early sign-off, the equivalence check of the placed
-# netlist and the checks of a placed layout
+# netlist and the checks of a placed layout; release 2.1's netlist edit on that
+# placed database with its equivalence check
 ci-base2:
 	$(MAKE) eco-src
 	$(MAKE) base2-place
-	$(MAKE) -k -j5 ci-base2-early ci-base2-placed ci-base2-lec test-random-start-gates test-random-start-gates-bad
+	$(MAKE) -k -j6 ci-base2-early ci-base2-placed ci-base2-lec test-random-start-gates test-random-start-gates-bad \
+	  rev3-placed-lec
 
 ci-base2-lec:
 	$(MAKE) base2-lec-place

@@ -1,8 +1,13 @@
-set stage_database $::env(REV3_BASE)/6_final.odb
+# With REV3_PLACED=1 the same netlist edit is made on the placed database of
+# release 2.0.1, without wiring, for the equivalence check of CI.
+set placed [expr {[info exists ::env(REV3_PLACED)] && $::env(REV3_PLACED) eq "1"}]
+set stage_database $::env(REV3_BASE)/[expr {$placed ? "3_place.odb" : "6_final.odb"}]
 source flow/setup.tcl
-set ::clock_tree_built 1
-read_sdc constraints/mgw_func.sdc
-set_propagated_clock [all_clocks]
+if {!$placed} {
+  set ::clock_tree_built 1
+  read_sdc constraints/mgw_func.sdc
+  set_propagated_clock [all_clocks]
+}
 set block [ord::get_db_block]
 set out $::env(REV3_BUILD)
 set reports $out/reports
@@ -12,12 +17,14 @@ source flow/rev3/query.tcl
 set start_cells [cell_table $block]
 set start_nets [net_table $block]
 
-# new paths on release 2.0.1, before the change
-read_spef $::env(REV3_BASE)/6_final.spef
-set before_paths [rev3_paths]
-report_rev3_paths $before_paths $reports/rev3_paths_before.rpt
+if {!$placed} {
+  # new paths on release 2.0.1, before the change
+  read_spef $::env(REV3_BASE)/6_final.spef
+  set before_paths [rev3_paths]
+  report_rev3_paths $before_paths $reports/rev3_paths_before.rpt
 
-global_route -start_incremental
+  global_route -start_incremental
+}
 
 # scale byte of a failed pair
 # The scale is clamped - 8. Forcing clamped to 7 on a pair error gives 0xFF, so
@@ -77,13 +84,41 @@ set drop_next [spare_gate $group or2 [list [list A [pin_net $drop D]] [list B $r
 retie $drop D $drop_next "drop: the flag takes the new sum"
 
 # ID bit 0: the read mux gives read_data | read_id, as bit 1 does
+# The routed layout has a port buffer, and the new gate goes ahead of it. On the
+# placed database the read mux drives the port itself, and the new gate goes
+# between them.
 set read_id [find_inst {u_apb.read_id$_SDFF_PP0_}]
-set port_buffer [driver_inst [[$block findBTerm {apb_prdata[0]}] getNet]]
-set bit0 [pin_net $port_buffer A]
+set port_net [[$block findBTerm {apb_prdata[0]}] getNet]
+set port_driver [driver_inst $port_net]
 set id_high [rev3_net read_id]
-set id_bit [spare_gate [nearest_grid $port_buffer] or2 [list [list A $bit0] [list B $id_high]] rev3_id_bit0 \
-  "ID bit 0 set on a read of ID"]
-retie $port_buffer A $id_bit "ID bit 0: the port buffer takes the new read mux"
+if {[string match BUFx* [[$port_driver getMaster] getName]]} {
+  set bit0 [pin_net $port_driver A]
+  set id_bit [spare_gate [nearest_grid $port_driver] or2 [list [list A $bit0] [list B $id_high]] rev3_id_bit0 \
+    "ID bit 0 set on a read of ID"]
+  retie $port_driver A $id_bit "ID bit 0: the port buffer takes the new read mux"
+} else {
+  if {!$placed} { error "rev3: apb_prdata\[0\] has no port buffer in the routed layout" }
+  set mux_net [odb::dbNet_create $block rev3_read_mux0]
+  set mux_output [$port_net getFirstOutput]
+  $mux_output disconnect
+  $mux_output connect $mux_net
+  set id_bit [spare_gate [nearest_grid $port_driver] or2 [list [list A $mux_net] [list B $id_high]] rev3_id_bit0 \
+    "ID bit 0 set on a read of ID"]
+  set gate_output [$id_bit getFirstOutput]
+  set gate [$gate_output getInst]
+  $gate setDoNotTouch 0
+  $gate_output disconnect
+  $gate_output connect $port_net
+  $gate setDoNotTouch 1
+  odb::dbNet_destroy $id_bit
+}
+
+if {$placed} {
+  write_used_spares $out/spares_used_placed.tsv
+  write_db $out/3_place_edit.odb
+  puts "rev3: netlist edit on the placed database, [llength [changed_nets $block $start_nets]] nets changed"
+  exit 0
+}
 
 # routing of the nets whose pins changed, on M2 to M4
 set changed [changed_nets $block $start_nets]

@@ -4,7 +4,7 @@ REV3_MAKE = $(MAKE) --no-print-directory FLOW_BASE=base2 BUILD=$(REV3) DESIGN_JS
 REV3_LAYOUT := $(addprefix $(REV3)/6_final.,odb def gds v spef)
 
 .PHONY: rev3-synth rev3-final rev3-spares-update rev3-check-spares-list rev3-views rev3-views-update \
-        rev3-check-views rev3-check-views-bad rev3-gate-names rev3-gate-names-bad rev3-lec rev3-lec-bad rev3-lec-start rev3-checks-layout \
+        rev3-check-views rev3-check-views-bad rev3-gate-names rev3-gate-names-bad rev3-placed-lec rev3-lec rev3-lec-bad rev3-lec-start rev3-checks-layout \
         rev3-lecs rev3-checks-bad rev3-check-hold-inside rev3-enable-slack signoff-rev3-run
 
 # synthesis of revision 3 with release 2.0.1's settings: sign-off's equivalence
@@ -136,6 +136,19 @@ rev3-lec-bad: $(REV3)/6_final.odb rev3-gate-names
 	@status=0; SYNTH_OUT=$(REV3)/synth $(call lec,$(REV3)/lec/final_bad.v,$(REV3)/lec/final_bad) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "expected exit 1 (not equivalent) on the changed gate, got $$status"; exit 1; fi; \
 	echo "the equivalence check caught the gate changed by tests/cases/lec_bad_gate.tcl"
+
+# CI: the same netlist edit on release 2.0.1's placed database, without wiring, and
+# its equivalence with revision 3 under revision 3's synthesis hints; the job's
+# failing cases are those of rev3-lec-bad and rev3-lec-start
+REV3_PLACED := $(REV3)/placed
+rev3-placed-lec: rev3-gate-names
+	@mkdir -p $(REV3_PLACED)
+	REV3_PLACED=1 $(REV3_ENV) REV3_BUILD=$(REV3_PLACED) $(call pnr,flow/rev3/edit.tcl,$(REV3_PLACED)/edit.log) \
+	  || { tail -20 $(REV3_PLACED)/edit.log; exit 1; }
+	@grep '^rev3: netlist edit' $(REV3_PLACED)/edit.log
+	LEC_DATABASE=$(REV3_PLACED)/3_place_edit.odb LEC_NETLIST=$(REV3_PLACED)/place_edit.v \
+	  $(call pnr,flow/lec_netlist.tcl,$(REV3_PLACED)/netlist.log)
+	SYNTH_OUT=$(REV3)/synth $(call lec,$(REV3_PLACED)/place_edit.v,$(REV3_PLACED)/lec)
 
 # the three equivalence jobs one after the other: each holds the whole netlist
 rev3-lecs: rev3-final
