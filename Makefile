@@ -363,7 +363,7 @@ unit-test: front-test write-test read-test mover-test mover-test-rev2 mover-test
 
 # the checks of a landing, in parallel lines; each sign-off run has its own folder
 ci:
-	$(MAKE) eco-src
+	$(MAKE) eco-src rev3-src rev3-rev2-src
 	$(MAKE) -j11 ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-bench ci-base2-mutants \
 	  ci-rev3 ci-rev3-mutants
 	$(MAKE) base2-check-drop-in base2-check-drop-in-bad
