@@ -206,4 +206,16 @@ Not run
 - The revision 3 benches outside the sign-off (``make rev3-bench``,
   ``rev3-bench-rev2``) ran in CI and on this session's tree, not in this run;
   the sign-off's ``bench``, ``coverage``, ``mutants`` and ``faults`` ran here.
-- Releases 1.0 and 1.1 were not rebuilt in this run (see the README).
+- Releases 1.0 and 1.1 were not rebuilt in this run, but right after it (below).
+
+Releases 1.0 and 1.1
+--------------------
+
+After the release run, ``make final eco-final`` on a fresh clone of
+``d828e60`` (the release commit with documents added) with an empty build
+folder and an empty HOME rebuilt release 1.0 and its ECO, release 1.1, from
+synthesis in 1,451 s (02:20:11 to 02:44:22), beside a CI rehearsal. Their
+layouts repeat run 014's byte for byte (``sha256sum``, first eight digits):
+release 1.0's ``6_final.def`` ``c40bf80c``, ``6_final.odb`` ``5681b0e2`` and
+``6_final.gds`` ``374b1431``; release 1.1's ``248d9f65``, ``1bb9b98d`` and
+``71922ae9``. No sign-off was run on them.
