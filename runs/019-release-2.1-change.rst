@@ -1,5 +1,5 @@
 019 Release 2.1: revision 3 in metal on release 2.0.1
-====================================================
+=====================================================
 
 Revision 3 (``doc/interface.rst``) was made on release 2.0.1's routed layout as
 a metal-only change (``doc/plan.rst``, Release 2.1) and signed off against the
