@@ -8,7 +8,7 @@ macro area from ``report_design_area``, and cells are placed standard cells
 without taps, fill and decap. A dash marks a figure that the run did not
 produce. ``signoff.csv`` holds the figures of the last whole sign-off run of
 each configuration (``mgw`` for release 1.0, ``mgw-rev2`` for revision 2,
-``mgw-base2`` for release 2.0.1),
+``mgw-base2`` for release 2.0.1, ``mgw-rev3`` for release 2.1),
 written by ``signoff run signoff/NAME.toml --record``. An ECO row gives the
 flow's own slack of the ECO stage.
 
@@ -344,6 +344,33 @@ flow's own slack of the ECO stage.
      - +85.5
      - 0
      - +11.2 (shift FF)
+     - -
+     - 0
+     - -
+     - 67,973
+   * - sign-off of 019, release 2.1 (frozen M1 open)
+     - sign-off
+     - +76.8
+     - 0
+     - +10.6 (shift FF)
+     - -
+     - 0
+     - -
+     - 67,973
+   * - sign-off of 020 (``--release``, FAIL on frozen M1)
+     - sign-off
+     - +76.8
+     - 0
+     - +10.6 (shift FF)
+     - -
+     - 0
+     - -
+     - 67,973
+   * - sign-off of 021 (``--release``, FAIL on frozen M1)
+     - sign-off
+     - +76.8
+     - 0
+     - +10.6 (shift FF)
      - -
      - 0
      - -
