@@ -8,7 +8,7 @@
 +  localparam logic [31:0] ID_VALUE = 32'h4D475702;
  
    // axi ids
-   localparam int RD_TAGS = 32;
+   localparam int RD_TAGS = 16;
 @@ -331,6 +331,8 @@
      int power;
      int rounded;

@@ -32,7 +32,7 @@ package mgw_ref;
   localparam logic [31:0] ID_VALUE = 32'h4D475701;
 
   // axi ids
-  localparam int RD_TAGS = 32;
+  localparam int RD_TAGS = 16;
   localparam logic [5:0] MOVER_ARID = 6'd63;
   localparam logic [5:0] MESH_AWID = 6'd0;
   localparam logic [5:0] MOVER_AWID = 6'd1;

@@ -8,7 +8,7 @@
 +  localparam logic [31:0] ID_VALUE = 32'h4D475703;
  
    // axi ids
-   localparam int RD_TAGS = 32;
+   localparam int RD_TAGS = 16;
 @@ -44,6 +44,9 @@
  
    localparam longint STAGING_KEY = 64'h1_0000_0000_0000;
