@@ -445,6 +445,8 @@ FORCE:
 -include eco/bench.mk
 -include eco/rev3/rev3.mk
 -include eco/rev3/bench.mk
+-include eco/rev4/rev4.mk
+-include eco/rev4/bench.mk
 
 # release 2.0, a new layout of revision 2
 -include flow/base2/base2.mk
