@@ -116,8 +116,8 @@ clock.
      - scan chains, inserted after synthesis
 
 The AXI master issues only INCR bursts of 32-byte beats (``AxSIZE`` = 5,
-``AxBURST`` = 1) that never cross a 4 KB boundary. Reads use ARID 0 to
-``RD_TAGS`` - 1 for mesh reads and ARID 63 for the mover. Writes use AWID 0 for
+``AxBURST`` = 1) that never cross a 4 KB boundary. Mesh reads use ARID 0 to
+15 (16 tags) and the mover uses ARID 63. Writes use AWID 0 for
 every mesh write and AWID 1 for the mover. R beats of different IDs may be
 interleaved and may return in any order between IDs. B responses must return in
 order per ID.
@@ -205,8 +205,8 @@ A granule is 32 bytes, byte ``k`` in bits ``8k+7:8k``. Unused header and
 payload bits of inbound flits are ignored. Outbound flits carry the gateway's
 ``NODE_ID`` as source node and zero in every unused bit.
 
-An inbound flit of any other type, or addressed to a node other than
-``NODE_ID``, is dropped and counted in ``DROP_COUNT``.
+An inbound flit of a type not marked in, outbound types included, or addressed
+to a node other than ``NODE_ID``, is dropped and counted in ``DROP_COUNT``.
 
 Status codes
 ~~~~~~~~~~~~
@@ -260,7 +260,9 @@ Reads
 A read request of ``L`` granules (1 to 256) is answered with exactly ``L``
 flits to the return node, one for each granule index 0 to ``L`` - 1, each either
 ``RD_DATA`` or ``RD_ERR``. The aperture and the status are decided from the
-first address. A memory read is split at every 4 KB boundary and into bursts of
+first address. A read runs on linearly from its translated first address, past
+the end of its aperture's window, and from the top of the 40-bit space to
+address 0. A memory read is split at every 4 KB boundary and into bursts of
 at most 16 beats. The flits of different bursts may arrive in any order. Within
 a burst they follow the R beats. A beat with SLVERR or DECERR gives an
 ``RD_ERR`` flit for that granule only. A staging read whose range passes
@@ -342,7 +344,7 @@ A descriptor arrives as two ``MV_CMD`` flits from one source, part 0 then part
      - destination is a node
    * - 0
      - 204:165
-     - scale address (mode 5)
+     - scale address (mode 5, ignored in mode 0)
    * - 1
      - 31:0, 63:32, 95:64
      - source strides 1 to 3, in granules, two's complement
@@ -355,9 +357,9 @@ and ``i1`` from 0 to count1 - 1, the run of granules starting at source
 granule ``src + i1*ss1 + i2*ss2 + i3*ss3`` to the run starting at destination
 granule ``dst + i1*ds1 + i2*ds2 + i3*ds3``. The source is memory or staging,
 chosen by its address. The destination is memory, staging or, with bit 164
-set, a node. A copy to a node sends an ``MV_RUN`` flit before every contiguous
-destination run, with runs split at 256 granules, followed by the run's
-``MV_DATA`` flits with granule index 0 upward. The destination node must have
+set, a node. A copy to a node sends an ``MV_RUN`` flit before every run of the
+walk, with runs split at 256 granules, followed by the run's ``MV_DATA`` flits
+with granule index 0 upward. The destination node must have
 room for them, and the gateway waits only for its outbound credits.
 
 The queue holds eight descriptors, and the running descriptor has left it.
@@ -384,8 +386,9 @@ counted again. The counter saturates at 0xFFFF in every revision.
 Apertures of the source, destination and scale addresses are decoded once, when
 the descriptor starts, and the walk adds its strides to the translated address.
 An AXI walk may therefore leave the aperture's 4 GB window, and a staging walk
-wraps at 256 granules. BAD_ADDR takes precedence over ABORT. In mode 0 a record
-also closes at the end of every run of the walk.
+wraps at 256 granules. BAD_ADDR takes precedence over ABORT. A descriptor with
+BAD_ADDR moves nothing and completes at once. In mode 0 a record also closes at
+the end of every run of the walk.
 
 Descriptors run one at a time, in queue order. A descriptor's first read waits
 until the previous descriptor's last write has its B response or has been
@@ -393,14 +396,17 @@ accepted by the store, so a descriptor that reads what the previous one wrote
 sees the new data. ``MV_DONE`` is sent after the descriptor's own last write
 is complete or its last flit has been sent. The next descriptor may start
 while that ``MV_DONE`` waits for an outbound credit, so a node matches
-completions by descriptor id. The status is the first error seen.
+completions by descriptor id. The status is the first error that the mover
+meets, in the order in which it takes read beats from the return buffer and B
+responses.
 A granule whose read failed is written with every byte strobe off, or sent to a
 node as zeros, and the walk goes on.
 
 When the memory side goes down, a running descriptor that touches memory stops
 its reads, writes the beats it already holds, closes an open record with one
 granule of strobes off, completes an open node run with zero ``MV_DATA`` flits,
-sends no further runs, and completes with ABORT. A descriptor that touches
+sends no further runs, except the scale run that a filled scale granule owes,
+and completes with ABORT. A descriptor that touches
 memory neither as source nor as destination carries on. The mover keeps at
 most 128 beats issued and not yet taken from the return buffer. Its beats may
 fill the buffer while it waits for a record or an outbound credit. Neither wait
@@ -411,9 +417,9 @@ Transform
 ~~~~~~~~~
 
 Mode 5 converts BF16 data to FP8 E4M3 with one power-of-two scale per 32
-elements. The run length must be even. Source granules ``2j`` and ``2j+1`` of
-a run form group ``j`` of 32 elements, element ``k`` of a granule being bits
-``16k+15:16k``. For each group:
+elements. The run length must be even. Source granules ``2j`` and ``2j+1``,
+counted over the whole walk, form group ``j`` of 32 elements, element ``k`` of
+a granule being bits ``16k+15:16k``. For each group:
 
 #. ``X`` is the largest biased exponent (bits 14:7) among elements whose
    exponent is not 255, or 0 if there is none.
@@ -425,7 +431,8 @@ a run form group ``j`` of 32 elements, element ``k`` of a granule being bits
    mantissa 0) gives 0x7E with the sign bit in revision 2 and 0x7F with the
    sign bit in revision 1. Other values are rounded to nearest, ties to even,
    at E4M3 precision (bias 7, subnormals ``m/8 * 2^-6``), and values above 448
-   saturate to 0x7E with the sign bit.
+   saturate to 0x7E with the sign bit. A value that rounds to zero keeps its
+   sign.
 
 Revision 2 gives the codes of the mesh's compute units, which convert with
 saturation to finite values. Revision 1 differs only for infinite elements. In
@@ -438,8 +445,8 @@ Scale byte ``j`` goes to the scale address plus ``j``. Scale bytes are gathered
 32 to a granule and written when the granule is full or the descriptor ends,
 with byte strobes for a partial granule. To a node, each scale granule is sent
 as its own run of one granule at the scale address plus 32 times its number. A
-data run also ends where a scale granule fills, and that scale run follows at
-once. An error on either beat of a pair gives an output granule with every
+data run also ends at the end of each run of the walk and where a scale granule
+fills, and that scale run follows at once. An error on either beat of a pair gives an output granule with every
 strobe off (zeros to a node). Its scale byte is 0x00 in revisions 1 and 2 and
 0xFF in revision 3. Revision 3 marks the group with the E8M0 NaN, which a
 consumer decodes to 32 NaN elements, where a scale of ``2^-127`` read as a
@@ -453,9 +460,11 @@ Flow control
 
 The router holds six inbound credits. Its counter resets to zero with
 ``noc_rst_n``. After every reset of the noc side the gateway returns six pulses
-on ``noc_in_credit``, one per cycle, then one for each flit it removes from its
-input FIFO, dropped ones included. Each flit on ``noc_in_valid`` spends one
-credit.
+on ``noc_in_credit``, one per cycle, with at most one gap of up to four
+``apb_clk`` cycles when ``apb_rst_n`` rises while they are being returned. It
+then returns one for each flit it removes from its input FIFO, dropped ones
+included. Each flit on ``noc_in_valid`` spends one credit. The router may send
+a flit on each of the six credits as it arrives.
 
 The gateway's outbound counter resets to eight. The router sends no initial
 credits, only one pulse on ``noc_out_credit`` for each flit it removes. The
@@ -470,8 +479,10 @@ Registers
 ---------
 
 Registers are 32 bits at word-aligned byte offsets. ``PSTRB`` selects the bytes
-written. ``PPROT`` is ignored. An offset not in the table reads 0 and completes
-with ``PSLVERR``.
+written. ``PPROT`` and ``PADDR[1:0]`` are ignored. An offset not in the table
+reads 0 and completes with ``PSLVERR``. Bits outside the listed fields read 0
+and ignore writes. A write to ``ID`` or ``STATUS`` is ignored and completes
+without ``PSLVERR``.
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +511,7 @@ with ``PSLVERR``.
      - ``STATUS``
      - RO
      -
-     - [5:0] region busy, [8] noc side in reset, [9] memory side down, [12] mover queue full, [20:16] mover queue count
+     - [5:0] region busy (a region is busy while it holds work, also while that work waits for R or B), [8] noc side in reset, [9] memory side down, [12] mover queue full, [20:16] mover queue count
    * - 0x010
      - ``DROP_COUNT``
      - RW
@@ -510,7 +521,7 @@ with ``PSLVERR``.
      - ``ERR_COUNT``
      - RW
      - 0
-     - [15:0] outbound flits with an error status, saturating; any write clears it
+     - [15:0] outbound flits with a status other than OK, QUEUE_FULL included, saturating; any write clears it
    * - 0x044 + 4(n-1)
      - ``APER_n``, n = 1 to 7
      - RW
@@ -518,10 +529,12 @@ with ``PSLVERR``.
      - [0] EN, [15:8] UPPER
 
 A configuration write completes (``PREADY``) once the noc side has taken the
-new value, so a flit that arrives after that edge sees it. A read of
-``STATUS`` or a counter completes once the noc side has given a snapshot. While
-the noc side is in reset these accesses complete from the control side's own
-copy, and the noc side takes the values when it leaves reset.
+new value, so a flit that arrives after that edge sees it. A flit arriving
+before ``PREADY`` sees the old or the new value, and once a flit has seen the
+new value every later flit does. A read of ``STATUS`` or a counter completes
+once the noc side has given a snapshot. While the noc side is in reset these
+accesses complete from the control side's own copy, and the noc side takes the
+values when it leaves reset.
 
 Resets
 ------
@@ -542,30 +555,36 @@ is, and ``apb_pready`` stays 0 while the control side is.
      - Hub, tags, records, mover and staging state are cleared. Staging
        contents are kept but undefined. The noc side stays in reset after the
        release until the memory side reports that it has drained, and then
-       returns its six credits.
+       returns its six credits. While ``mem_rst_n`` is low, the noc side stays
+       in reset after ``noc_rst_n`` rises until the memory side is out of
+       reset and has drained.
      - The memory side completes every burst whose data it holds, drops the R
        beats of every AR already issued, takes their B responses, drops ARs not
        yet issued, and reports drained. No flit is ever sent for traffic from
        before the reset.
    * - ``mem_rst_n``
      - AXI outputs idle.
-     - Every outstanding read granule not yet sent gives ``RD_ERR`` ABORT.
-       Writes to memory are acknowledged with ABORT once their data has
-       arrived, also those issued and not yet acknowledged, and also those
-       whose data arrives after the memory side is back. A running
+     - Every outstanding read granule not yet sent gives ``RD_ERR`` ABORT,
+       except that an ``RD_DATA`` flit can still leave for a beat already
+       received up to 10 ``noc_clk`` cycles after the pin falls, when no other
+       flit waits at the output. Writes to memory are acknowledged with ABORT
+       once their data has arrived, also those issued and not yet
+       acknowledged, and also those whose data arrives after the memory side
+       is back. A running
        descriptor completes with ABORT. Memory requests get ABORT until the
-       memory side is back. Staging keeps working.
+       memory side is back, up to 17 ``noc_clk`` cycles after the pin rises.
+       Staging keeps working.
    * - ``apb_rst_n``
-     - Registers take their reset values.
+     - Registers take their reset values, except ``DROP_COUNT`` and
+       ``ERR_COUNT``, which only ``noc_rst_n`` clears.
      - The noc side takes the reset values through the update handshake.
        Traffic continues.
 
 Every clock gate is held on while its domain is in reset, so every register is
-cleared from any start state. ``DROP_COUNT`` and ``ERR_COUNT`` are cleared by
-``noc_rst_n``. The six inbound credits are returned only once the noc copies
-of the configuration have been loaded from the control side, a few ``noc_clk``
-cycles plus up to four ``apb_clk`` cycles after the drain, so the first flit
-after a noc reset alone sees ``NODE_ID``.
+cleared from any start state. The six inbound credits are returned only once
+the noc copies of the configuration have been loaded from the control side, a
+few ``noc_clk`` cycles plus up to four ``apb_clk`` cycles after the drain, so
+the first flit after a noc reset alone sees ``NODE_ID``.
 
 First access after a reset. The first flit sent after the sixth returned
 credit is served as after power-up. An AR or AW is issued no earlier than the
@@ -598,7 +617,7 @@ Ordering
    * - responses of different requests
      - order free
    * - configuration write and a flit
-     - a flit arriving after ``PREADY`` sees the new value
+     - a flit arriving after ``PREADY`` sees the new value, one arriving before it the old or the new
 
 Latency and throughput
 ----------------------
@@ -609,6 +628,7 @@ no other traffic. It is at most 12 ``noc_clk`` cycles. Through the transform it
 is counted from the first beat of a pair to the ``MV_DATA`` flit of its output
 granule, and is at most 16.
 
-A read stream sustains one granule per ``mem_clk`` cycle with 32 tags and 100
-cycles of memory latency. A memory-to-memory copy moves one granule per cycle
-each way. A staging-to-staging copy runs at half that rate.
+A read stream sustains 0.9998 granule per ``mem_clk`` cycle with 16 tags and
+100 cycles of memory latency (testbench ``workload``, sign-off bench check of
+run 021). A memory-to-memory copy moves one granule per ``mem_clk`` cycle each
+way. A staging-to-staging copy moves 0.5 granule per ``noc_clk`` cycle.

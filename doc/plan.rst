@@ -311,10 +311,10 @@ Read throughput
 ~~~~~~~~~~~~~~~
 
 A read stream needs one beat per ``mem_clk`` cycle in flight for the whole
-memory latency. Thirty-two tags of 16 beats cover 512 cycles, against 100 in
-the workload. Sixteen tags would still cover 256. The return buffer is read at
-1.125 GHz, faster than it is written, and the R channel is stopped only when
-the buffer is full.
+memory latency. The 16 tags of 16 beats cover 256 cycles of memory latency,
+against 100 in the workload, whose measured rate is given in :doc:`interface`.
+The return buffer is read at 1.125 GHz, faster than it is written, and the R
+channel is stopped only when the buffer is full.
 
 Credit loops
 ~~~~~~~~~~~~
