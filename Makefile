@@ -19,6 +19,7 @@ endif
 -include tests/read/read.mk
 -include tests/mover/mover.mk
 -include tests/queue/queue.mk
+-include tests/intake/intake.mk
 -include tests/infra/infra.mk
 -include tests/gates/gates.mk
 
