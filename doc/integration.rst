@@ -57,8 +57,8 @@ there. Its views are built by ``make base2-views`` into
 * Power at the workload is 68.1 mW at TT by the sign-off's measure (release
   1.0: 75.18 mW). The standard cells take 17.09 mW (24.15 mW in release 1.0)
   and the ten macros 50.99 mW, their Liberty power and the specification's 20
-  mW as before. The static drop is 2.41% (16.8 mV) on VSS and 2.12% on VDD,
-  at a register file of the read buffer (``u_read.g_buffer[1]``).
+  mW as before. The static drop is 16.8 mV on VSS and 14.9 mV on VDD (2.67%
+  and 2.36% of 0.63 V), at a register file of the read buffer (``u_read.g_buffer[1]``).
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,8 @@ there. For an integrator:
   clocks with the figures below and ``views/base2/mgw_clock_tree.rpt``.
 * Power at the workload is 68.18 mW at TT by the sign-off's measure, of which
   the standard cells take 17.19 mW and the macros 50.99 mW. The static drop is
-  2.41% (16.8 mV) on VSS and 2.12% on VDD, at the same register file.
+  16.8 mV on VSS and 14.9 mV on VDD (2.67% and 2.36% of 0.63 V), at the same
+  register file.
 
 .. list-table::
    :header-rows: 1
@@ -439,9 +440,9 @@ The drop analysis assumes the top's M8 straps every 20 um per rail pair,
 running east to west and crossing the M7 straps, with VDD at 5 um and VSS at
 15 um above the south edge in each pitch. The block is fed at those crossings
 (``flow/power_sources.tcl`` prints them into ``signoff/mgw.toml``). The
-partition's own static drop at those points is at most 3% of 0.63 V per rail;
-the drop in the top's M8 and M9 comes on top of it as part of the chip's
-budget.
+partition's own static drop at those points is at most 3% of 0.63 V (18.9 mV)
+per rail; the drop in the top's M8 and M9 comes on top of it as part of the
+chip's budget.
 
 The power of each macro has two parts. The first is what the macro's typical
 Liberty view gives at the workload's activity, 31.03 mW for the ten macros. The
@@ -480,10 +481,10 @@ power that its drop analysis assigns to each macro).
      - Value
      - Run
    * - static drop, VDD
-     - 2.13% (14.9 mV)
+     - 14.9 mV (2.37% of 0.63 V)
      - sign-off of 010
    * - static drop, VSS
-     - 2.42% (16.9 mV)
+     - 16.9 mV (2.68% of 0.63 V)
      - sign-off of 010
    * - total power at the workload
      - 75.18 mW, of which 51.03 mW in the macros

@@ -111,6 +111,12 @@ synth = "build/mgw/1_synth.v"
 def = "build/mgw/6_final.def"
 gds = "build/mgw/6_final.gds"
 
+# static drop per rail at most 3% of the SS supply, 0.63 V (18.9 mV); the drop check's
+# own bar is a share of the typical corner's 0.70 V, so the plan's limit stands here in mV
+[[goal]]
+figure = "ir_drop_mv"
+max = 18.9
+
 # hand-off views: the small text views are committed in views/, and make views writes them
 # afresh into the build (make views-update copies them over)
 [vars]

@@ -112,6 +112,12 @@ synth = "build/base2/1_synth.v"
 def = "build/base2/6_final.def"
 gds = "build/base2/6_final.gds"
 
+# static drop per rail at most 3% of the SS supply, 0.63 V (18.9 mV); the drop check's
+# own bar is a share of the typical corner's 0.70 V, so the plan's limit stands here in mV
+[[goal]]
+figure = "ir_drop_mv"
+max = 18.9
+
 # release 2.0 keeps release 1.0's outline and pins, so that it replaces 1.x in the top;
 # release 1.0's placed layout, which make rebuilds byte for byte, carries its floorplan
 [frozen]

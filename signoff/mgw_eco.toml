@@ -112,6 +112,12 @@ synth = "build/eco/1_synth.v"
 def = "build/eco/6_final.def"
 gds = "build/eco/6_final.gds"
 
+# static drop per rail at most 3% of the SS supply, 0.63 V (18.9 mV); the drop check's
+# own bar is a share of the typical corner's 0.70 V, so the plan's limit stands here in mV
+[[goal]]
+figure = "ir_drop_mv"
+max = 18.9
+
 # the start is the routed layout of release 1.0, which make rebuilds byte for byte
 [frozen]
 start = "build/mgw/6_final.def"

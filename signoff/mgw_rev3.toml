@@ -112,6 +112,12 @@ synth = "build/rev3/1_synth.v"
 def = "build/rev3/6_final.def"
 gds = "build/rev3/6_final.gds"
 
+# static drop per rail at most 3% of the SS supply, 0.63 V (18.9 mV); the drop check's
+# own bar is a share of the typical corner's 0.70 V, so the plan's limit stands here in mV
+[[goal]]
+figure = "ir_drop_mv"
+max = 18.9
+
 # Release 2.1 is revision 3 made in metal on release 2.0.1's routed layout, which make
 # rebuilds byte for byte: every cell keeps its place and master, and the change is
 # wired on M2 to M4 with V1 to V3 to spare cells that 2.0.1 already carries.
