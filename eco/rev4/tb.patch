@@ -74,7 +74,25 @@
      if (capture_on && flit[283:276] == capture_node)
        case (flit[287:284])
          TYPE_MV_RUN: capture_run = flit[39:0];
-@@ -1632,6 +1652,104 @@
+@@ -1542,11 +1562,15 @@
+   task automatic noc_reset_assert(int low_cycles, longint old_writes [$]);
+     @(posedge noc_clk);
+     drive_noc_rst_n <= 1'b0;
++    u_router.drop_unpaused();
++
++    // the ports fall quiet only by the fourth edge after the pin falls, so the flits of
++    // the first three edges are still checked against the open requests
++    cycles(4);
+     forget_all();
+     foreach (old_writes[i])
+       model.mark_unknown(old_writes[i]);
+-    u_router.drop_unpaused();
+-    cycles(low_cycles);
++    cycles(low_cycles - 4);
+     drive_noc_rst_n <= 1'b1;
+     noc_release_time = $realtime;
+   endtask
+@@ -1632,6 +1656,104 @@
                         u_axi.peek(first + g), old_data[g]));
    endtask
  
@@ -179,7 +197,7 @@
    task automatic test_noc_reset();
      longint old_writes [$];
      longint start_cycle;
-@@ -1695,6 +1813,7 @@
+@@ -1695,6 +1817,7 @@
      // two cases from the protocol models, each with its own noc reset
      model_stale_beat();
      model_slot_reuse();
@@ -187,7 +205,7 @@
      clear_counters();
      void'(send_write(8'h0D, 8'h0D, staging_address(200), 4, 0, 31));
      finish_test();
-@@ -1733,6 +1852,152 @@
+@@ -1733,6 +1856,152 @@
        fail($sformatf("ABORT acks of one source out of order (positions %0d and %0d)", position[0], position[1]));
    endtask
  
@@ -340,7 +358,7 @@
    task automatic test_mem_reset();
      descriptor_t d;
      request_record record;
-@@ -1798,6 +2063,10 @@
+@@ -1798,6 +2067,10 @@
      random_traffic(60, 20);
      wait_quiet(40000, "the traffic after the memory reset");
      model_abort_ack_order();
@@ -351,7 +369,7 @@
      finish_test();
    endtask
  
-@@ -2010,6 +2279,161 @@
+@@ -2010,6 +2283,161 @@
      expect_drops(1, "a replaced part 0 after the clear");
    endtask
  
@@ -513,7 +531,7 @@
    task automatic test_errors();
      descriptor_t d;
      logic [255:0] data [4];
-@@ -2160,6 +2584,9 @@
+@@ -2160,6 +2588,9 @@
      if (value[12] != 1'b0 || value[20:16] != 5'd0)
        fail($sformatf("STATUS %h with the queue drained", value));
      replaced_part0_cases();
@@ -523,7 +541,7 @@
      finish_test();
    endtask
  
-@@ -2466,8 +2893,8 @@
+@@ -2466,8 +2897,8 @@
  
      // identity
      u_apb.read(REG_ID, value);
