@@ -6,13 +6,16 @@ testbench and the reference model are written from it. Flit conventions follow
 "The system node" (sections "What it owns" and "The problem the memory half
 solves"): responses are self-describing and write acks are fire-and-forget.
 
-Three revisions exist. Revision 1 is release 1.0, built from ``rtl/``. Revision 2
+Four revisions exist. Revision 1 is release 1.0, built from ``rtl/``. Revision 2
 is release 1.1, made from revision 1 by the patch in ``eco/``, and releases 2.0
 and 2.0.1 are new layouts of it. Revision 1 and 2 differ only in the E4M3 code of
 an infinite element (see Transform) and in the value of ``ID``. Revision 3 is
 release 2.1, made from revision 2 by the patch in ``eco/rev3/``. It differs from
 revision 2 in the scale byte of a pair with an error (see Transform), in the
-count of a replaced part 0 (see Mover) and in the value of ``ID``.
+count of a replaced part 0 (see Mover) and in the value of ``ID``. Revision 4 is
+release 2.2, made from revision 3 by the patch in ``eco/rev4/`` and laid out
+anew. It keeps five rules of this document that revisions 1 to 3 break, as the
+table shows, and differs from revision 3 otherwise only in the value of ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -21,22 +24,52 @@ count of a replaced part 0 (see Mover) and in the value of ``ID``.
      - Revision 1
      - Revision 2
      - Revision 3
+     - Revision 4
    * - E4M3 code of an infinite element
      - 0x7F with the sign bit
+     - 0x7E with the sign bit
      - 0x7E with the sign bit
      - 0x7E with the sign bit
    * - Scale byte of a pair with an error on either beat
      - 0x00
      - 0x00
      - 0xFF
+     - 0xFF
    * - Taken part 0 replaced by a newer part 0
      - discarded, not counted
      - discarded, not counted
      - discarded and counted in ``DROP_COUNT``
+     - discarded and counted in ``DROP_COUNT``
+   * - Flits behind a memory read that waits for a tag (see Reads)
+     - taken until three reads wait
+     - taken until three reads wait
+     - taken until three reads wait
+     - held in the input FIFO
+   * - Aperture and memory state of a read (see Addresses and Resets)
+     - decided after the read has left the input FIFO
+     - decided after the read has left the input FIFO
+     - decided after the read has left the input FIFO
+     - decided as the read leaves the input FIFO
+   * - Part 0 followed by another flit of its source (see Mover)
+     - paired with its part 1
+     - paired with its part 1
+     - paired with its part 1
+     - discarded, its part 1 dropped and counted
+   * - Register access while the noc side is in reset (see Registers)
+     - waits until the noc side is out of reset
+     - waits until the noc side is out of reset
+     - waits until the noc side is out of reset
+     - completes from the control side's copy
+   * - One-granule mover record after a memory reset (see Resets)
+     - may be acknowledged ABORT without a write
+     - may be acknowledged ABORT without a write
+     - may be acknowledged ABORT without a write
+     - written
    * - ``ID``
      - 0x4D475701
      - 0x4D475702
      - 0x4D475703
+     - 0x4D475704
 
 Ports
 -----
@@ -268,8 +301,10 @@ a burst they follow the R beats. A beat with SLVERR or DECERR gives an
 ``RD_ERR`` flit for that granule only. A staging read whose range passes
 granule 255 is BAD_ADDR for every granule.
 
-A request that waits for a tag holds the head of the input FIFO. Each tag is
-freed when the last beat of its burst has been read out of the return buffer.
+A request that waits for a tag holds the head of the input FIFO: no flit
+behind it leaves the FIFO, and none has its credit returned, until the request
+has its tag. Each tag is freed when the last beat of its burst has been read
+out of the return buffer.
 
 Writes
 ------
@@ -368,9 +403,12 @@ queue is full is refused with ``MV_DONE`` QUEUE_FULL to its completion node, and
 part 1 is consumed without a count. One descriptor is assembled at a time. A part 1
 that does not directly follow its part 0 is dropped and counted in
 ``DROP_COUNT``. A part 0 not directly followed by its part 1 from the same
-source, or replaced by a newer part 0, is discarded without a completion. A
-part 1 from another source does not disturb a part 0 that waits for its own
-part 1. A refusal may be sent between an ``MV_RUN`` and its ``MV_DATA`` flits.
+source, or replaced by a newer part 0, is discarded without a completion. Any
+other flit of that source that leaves the input FIFO between them breaks the
+pair, whatever its type, also one that the hub drops for its type or
+destination and counts on its own. A refused part 0 is discarded in the same
+way, and its part 1 is then dropped and counted. A flit from another source
+does not disturb a part 0 that waits for its own part 1. A refusal may be sent between an ``MV_RUN`` and its ``MV_DATA`` flits.
 
 In revisions 1 and 2 a discarded part 0 is not counted. In revision 3 a taken
 part 0 that waits for its part 1 and is replaced by a newer part 0, from the
@@ -532,9 +570,10 @@ A configuration write completes (``PREADY``) once the noc side has taken the
 new value, so a flit that arrives after that edge sees it. A flit arriving
 before ``PREADY`` sees the old or the new value, and once a flit has seen the
 new value every later flit does. A read of ``STATUS`` or a counter completes
-once the noc side has given a snapshot. While the noc side is in reset these
-accesses complete from the control side's own copy, and the noc side takes the
-values when it leaves reset.
+once the noc side has given a snapshot. While the noc side is in reset every
+access completes from the control side's own copy without waiting for the noc
+side. ``STATUS`` then reads 0x100 (bit 8 alone), the counters read 0, and the
+noc side takes the configuration when it leaves reset.
 
 Resets
 ------
@@ -570,10 +609,10 @@ is, and ``apb_pready`` stays 0 while the control side is.
        flit waits at the output. Writes to memory are acknowledged with ABORT
        once their data has arrived, also those issued and not yet
        acknowledged, and also those whose data arrives after the memory side
-       is back. A running
-       descriptor completes with ABORT. Memory requests get ABORT until the
-       memory side is back, up to 17 ``noc_clk`` cycles after the pin rises.
-       Staging keeps working.
+       is back. A running descriptor completes with ABORT. Memory requests get
+       ABORT until the memory side is back: a request taken up to 17
+       ``noc_clk`` cycles after the pin rises can still get ABORT. Staging
+       keeps working.
    * - ``apb_rst_n``
      - Registers take their reset values, except ``DROP_COUNT`` and
        ``ERR_COUNT``, which only ``noc_rst_n`` clears.
@@ -584,12 +623,15 @@ Every clock gate is held on while its domain is in reset, so every register is
 cleared from any start state. The six inbound credits are returned only once
 the noc copies of the configuration have been loaded from the control side, a
 few ``noc_clk`` cycles plus up to four ``apb_clk`` cycles after the drain, so
-the first flit after a noc reset alone sees ``NODE_ID``.
+the first flit after a noc reset alone sees ``NODE_ID``. A configuration
+transfer that was under way when ``noc_rst_n`` fell is made again, and the
+credits then come up to nine ``apb_clk`` cycles after the drain.
 
 First access after a reset. The first flit sent after the sixth returned
 credit is served as after power-up. An AR or AW is issued no earlier than the
 first ``mem_clk`` edge after the memory side is linked again, and a request
-taken before then gets ABORT. An APB access in the first cycle after
+taken before then gets ABORT. Nothing taken later is affected by the reset: a
+record or descriptor that starts after it writes every granule. An APB access in the first cycle after
 ``apb_rst_n`` rises waits for ``PREADY`` like any other.
 
 Ordering
