@@ -1,7 +1,7 @@
 MOVER_RTL := rtl/mgw_pkg.sv rtl/mgw_mv_skid.sv rtl/mgw_walker.sv rtl/mgw_xform.sv rtl/mgw_xform_e4m3.sv rtl/mgw_mv_queue.sv rtl/mgw_mv_source.sv rtl/mgw_mv_sink.sv rtl/mgw_mover.sv
 MOVER_BUILD ?= build/mover
 
-.PHONY: mover-test mover-test-rev2 mover-test-fault mover-lint rev3-mover-test rev3-mover-test-on-rev2
+.PHONY: mover-test mover-test-rev2 mover-test-fault mover-lint rev3-mover-test rev3-mover-test-on-rev2 rev4-mover-test
 
 # $(call mover_bench,folder,sources,plusargs): build the bench in the folder and run it once
 define mover_bench
@@ -38,6 +38,13 @@ rev3-mover-test:
 	$(call mover_bench,$(MOVER_BUILD)/rev3,$(addprefix $(MOVER_BUILD)/rev3/,$(MOVER_RTL)),+revision=3)
 	grep -E '^(PASS|FAIL)' $(MOVER_BUILD)/rev3/mover-test.log
 	grep -q '^PASS mover_tb' $(MOVER_BUILD)/rev3/mover-test.log
+
+# revision 4, which keeps revision 3's transform
+rev4-mover-test:
+	$(call mover_copy,$(MOVER_BUILD)/rev4,eco/rtl.patch eco/rev3/rtl.patch eco/rev4/rtl.patch)
+	$(call mover_bench,$(MOVER_BUILD)/rev4,$(addprefix $(MOVER_BUILD)/rev4/,$(MOVER_RTL)),+revision=4)
+	grep -E '^(PASS|FAIL)' $(MOVER_BUILD)/rev4/mover-test.log
+	grep -q '^PASS mover_tb' $(MOVER_BUILD)/rev4/mover-test.log
 
 # the revision 3 bench on revision 2's RTL, judged by rev3-bench-rev2
 rev3-mover-test-on-rev2:
