@@ -35,12 +35,12 @@ SHIFT_SDC := constraints/mgw_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
 
 .PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-bench ci-base2-mutants \
-        ci-base2-early ci-base2-placed ci-base2-lec ci-rev3 ci-rev3-mutants
-.PHONY: all synth floorplan place cts hold-buffers route eco final picture views signoff signoff-1x signoff-base2 signoff-base2-run signoff-run signoff-eco-later model test unit-test ci lec-place lec-place-bad \
+        ci-base2-early ci-base2-placed ci-base2-lec ci-rev4 ci-rev4-mutants ci-rev4-flow ci-rev4-early ci-rev4-placed
+.PHONY: all synth floorplan place cts hold-buffers route eco final picture views signoff signoff-rev3 signoff-1x signoff-base2 signoff-base2-run signoff-run signoff-eco-later model test unit-test ci lec-place lec-place-bad \
         check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
-all: final eco-final base2-final rev3-final
+all: final eco-final base2-final rev4-final
 
 # A stage runs again only when the content of one of its inputs changes: each
 # stage depends on a file of checksums that is rewritten only when they differ.
@@ -305,14 +305,26 @@ check-floorplan-bad: $(BUILD)/3_place.def
 	done
 	@echo "check_floorplan caught every fault of tests/cases/floorplan_bad.tcl"
 
-# Release 2.1 from an empty build folder: release 2.0.1 rebuilt, revision 3 made on
-# it in metal, its views, and the synthesis of revision 3 that sign-off compares
-# with the RTL. The whole sign-off runs beside the equivalence checks, the layout
-# checks and the views' read-back; the hold check reads its timing, and runs after
-# a failing check too.
+# Release 2.2 from an empty build folder: release 2.0.1 rebuilt for the frozen check,
+# revision 4 laid out anew and its views, and release 1.0's placement for the drop-in
+# check, one layout at a time. The whole sign-off runs beside the equivalence check,
+# the layout checks and the views' read-back; the hold check reads its timing, and
+# runs after a failing check too.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 7
 signoff:
+	rm -rf $(BASE2) $(REV4)
+	$(MAKE) base2-final
+	$(MAKE) rev4-final
+	$(MAKE) rev4-views place
+	$(MAKE) rev4-check-floorplan rev4-check-drop-in rev4-check-drop-in-bad
+	@status=0; $(MAKE) -k -j9 signoff-rev4-run rev4-lecs rev4-checks-layout rev4-checks-bad rev4-check-views \
+	  rev4-check-views-bad rev4-spare-mapping rev4-enable-slack || status=$$?; \
+	$(MAKE) rev4-check-hold-inside || status=1; exit $$status
+
+# Release 2.1 by the same pattern: release 2.0.1 rebuilt, revision 3 made on it in
+# metal, its views, and the synthesis of revision 3 that sign-off compares with the RTL.
+signoff-rev3:
 	rm -rf $(BASE2) $(REV3)
 	$(MAKE) -j2 rev3-final rev3-synth
 	$(MAKE) rev3-views
@@ -363,9 +375,9 @@ unit-test: front-test write-test read-test mover-test mover-test-rev2 mover-test
 
 # the checks of a landing, in parallel lines; each sign-off run has its own folder
 ci:
-	$(MAKE) eco-src rev3-src rev3-rev2-src
-	$(MAKE) -j11 ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-bench ci-base2-mutants \
-	  ci-rev3 ci-rev3-mutants
+	$(MAKE) eco-src rev4-src rev4-rev3-src
+	$(MAKE) -j12 ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-bench ci-base2-mutants \
+	  ci-rev4 ci-rev4-mutants ci-rev4-flow
 	$(MAKE) base2-check-drop-in base2-check-drop-in-bad
 
 ci-bench:
@@ -389,13 +401,11 @@ ci-eco:
 
 # release 2.0: its configuration's design, bench, coverage and mutants, and its flow
 # through placement with the early sign-off, the equivalence check of the placed
-# netlist and the checks of a placed layout; release 2.1's netlist edit on that
-# placed database with its equivalence check
+# netlist and the checks of a placed layout
 ci-base2:
 	$(MAKE) eco-src
 	$(MAKE) base2-place
-	$(MAKE) -k -j6 ci-base2-early ci-base2-placed ci-base2-lec test-random-start-gates test-random-start-gates-bad \
-	  rev3-placed-lec
+	$(MAKE) -k -j5 ci-base2-early ci-base2-placed ci-base2-lec test-random-start-gates test-random-start-gates-bad
 
 ci-base2-lec:
 	$(MAKE) base2-lec-place
@@ -417,17 +427,30 @@ ci-base2-mutants:
 	$(MAKE) eco-src
 	signoff run signoff/mgw_base2.toml --only mutants --out build/signoff/ci-base2-mutants
 
-# release 2.1: revision 3 under its configuration's design, bench, coverage and
-# fault, and the new cases failing on revision 2 (the unit benches of revision 3
-# run in ci-sim); its layout is made and checked only by make signoff
-ci-rev3:
-	$(MAKE) rev3-src rev3-rev2-src
-	signoff run signoff/mgw_rev3.toml --only lock,design,bench,coverage,faults --out build/signoff/ci-rev3-bench
-	$(MAKE) rev3-bench-rev2
+# release 2.2: revision 4 under its configuration's design, bench, coverage and
+# fault, and the new cases failing on revision 3
+ci-rev4:
+	$(MAKE) rev4-src rev4-rev3-src
+	signoff run signoff/mgw_rev4.toml --only lock,design,bench,coverage,faults --out build/signoff/ci-rev4-bench
+	$(MAKE) rev4-bench-rev3
 
-ci-rev3-mutants:
-	$(MAKE) rev3-src
-	signoff run signoff/mgw_rev3.toml --only mutants --out build/signoff/ci-rev3-mutants
+ci-rev4-mutants:
+	$(MAKE) rev4-src
+	signoff run signoff/mgw_rev4.toml --only mutants --out build/signoff/ci-rev4-mutants
+
+# release 2.2's flow through placement: the early sign-off, the equivalence check of
+# the placed netlist with its failing case, and the floorplan and spare checks with
+# theirs; the routed layout is made and checked only by make signoff
+ci-rev4-flow:
+	$(MAKE) rev4-place
+	$(MAKE) -k -j3 ci-rev4-early ci-rev4-placed rev4-lecs
+
+ci-rev4-early:
+	signoff run signoff/mgw_rev4.toml --early $(REV4)/3_place.def --out build/signoff/ci-rev4-early
+
+ci-rev4-placed:
+	$(MAKE) rev4-check-floorplan rev4-check-floorplan-bad
+	$(MAKE) rev4-check-spares rev4-check-spares-bad CHECK_DEF=$(REV4)/3_place.def
 
 ci-flow:
 	$(MAKE) place
@@ -453,3 +476,6 @@ FORCE:
 
 # release 2.1, revision 3 made in metal on release 2.0.1
 -include flow/rev3/rev3.mk
+
+# release 2.2, revision 4 laid out anew with release 2.0.1's settings
+-include flow/rev4/rev4.mk

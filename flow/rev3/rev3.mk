@@ -84,7 +84,6 @@ rev3-spares-update: $(REV3)/6_1_route.def
 REV3_VIEW_MAKE = $(REV3_MAKE) VIEW_DATABASE=$(REV3) $(addprefix -o ,$(REV3_LAYOUT))
 rev3-views: rev3-final
 	$(REV3_VIEW_MAKE) views
-views: rev3-views
 rev3-views-update: rev3-views
 	mkdir -p views/rev3
 	$(REV3_VIEW_MAKE) views-update VIEWS_COMMITTED_DIR=views/rev3
