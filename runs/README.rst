@@ -8,7 +8,8 @@ macro area from ``report_design_area``, and cells are placed standard cells
 without taps, fill and decap. A dash marks a figure that the run did not
 produce. ``signoff.csv`` holds the figures of the last whole sign-off run of
 each configuration (``mgw`` for release 1.0, ``mgw-rev2`` for revision 2,
-``mgw-base2`` for release 2.0.1, ``mgw-rev3`` for release 2.1),
+``mgw-base2`` for release 2.0.1, ``mgw-rev3`` for release 2.1; ``mgw-rev4``
+for release 2.2 has none yet),
 written by ``signoff run signoff/NAME.toml --record``. An ECO row gives the
 flow's own slack of the ECO stage.
 
@@ -375,3 +376,12 @@ flow's own slack of the ECO stage.
      - 0
      - -
      - 67,973
+   * - 022, release 2.2 on today's revision 4 (slack, electrical, frozen)
+     - sign-off
+     - +57.6
+     - 0
+     - +12.9 (FF)
+     - -
+     - -
+     - -
+     - 68,856
