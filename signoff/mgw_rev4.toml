@@ -112,6 +112,12 @@ synth = "build/rev4/1_synth.v"
 def = "build/rev4/6_final.def"
 gds = "build/rev4/6_final.gds"
 
+# static drop per rail at most 3% of the SS supply, 0.63 V (18.9 mV); the drop check's
+# own bar is a share of the typical corner's 0.70 V, so the plan's limit stands here in mV
+[[goal]]
+figure = "ir_drop_mv"
+max = 18.9
+
 # release 2.2 keeps release 2.0.1's outline and pins, which are release 1.0's, so that it
 # replaces both in the top; release 2.0.1's routed layout, which make rebuilds byte for
 # byte, carries them
