@@ -372,7 +372,7 @@ model:
 test:
 
 # unit benches
-unit-test: front-test write-test read-test mover-test mover-test-rev2 mover-test-fault infra-test queue-test-rev2 rev3-queue-test rev3-mover-test
+unit-test: front-test write-test read-test mover-test mover-test-rev2 mover-test-fault infra-test queue-test-rev2 rev3-queue-test rev3-mover-test rev4-mover-test rev4-intake-test rev4-intake-test-on-rev3
 
 # the checks of a landing, in parallel lines; each sign-off run has its own folder
 ci:
@@ -429,11 +429,11 @@ ci-base2-mutants:
 	signoff run signoff/mgw_base2.toml --only mutants --out build/signoff/ci-base2-mutants
 
 # release 2.2: revision 4 under its configuration's design, bench, coverage and
-# fault, and the new cases failing on revision 3
+# fault, and its new cases passing in both simulators and failing on revision 3
 ci-rev4:
 	$(MAKE) rev4-src rev4-rev3-src
 	signoff run signoff/mgw_rev4.toml --only lock,design,bench,coverage,faults --out build/signoff/ci-rev4-bench
-	$(MAKE) rev4-bench-rev3
+	$(MAKE) -j2 rev4-bench-rev3 rev4-bench
 
 ci-rev4-mutants:
 	$(MAKE) rev4-src
