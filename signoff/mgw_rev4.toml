@@ -93,7 +93,7 @@ reason = "FIFO words are read only after their write pointer has passed the sync
 scheme = "qualified"
 from = ["u_apb.clear_err", "u_apb.clear_drop", "u_apb.node_id", "u_apb.gate_force", "u_apb.aper_enable", "u_apb.aper_upper"]
 to = ["u_cfg_cdc.err_clear", "u_cfg_cdc.drop_clear", "u_cfg_cdc.cfg_node_id", "u_cfg_cdc.cfg_gate_force", "u_cfg_cdc.cfg_apertures"]
-reason = "configuration words are held by the APB side until the acknowledge returns and loaded once the request has passed the synchronizer"
+reason = "configuration words are held by the APB side until the acknowledge returns and loaded once the request has passed the synchronizer; a request that stays up through a noc reset is acknowledged without a load (u_cfg_cdc.stale) and made again with the current words"
 
 [[crossing]]
 scheme = "qualified"
