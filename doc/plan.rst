@@ -184,6 +184,8 @@ is enabled for the next edge by any of these terms:
 * the flit in the hub input register, decoded by type;
 * a count of the region's flits waiting in the input FIFO;
 * pending work seen by an ungated synchronizer (a crossing FIFO not empty);
+* for region mover in revision 4, the hub's ungated flag that a flit of a
+  waiting part 0's source has left the input FIFO for another unit;
 * a valid on any channel into the region;
 * any unit's outbound request, for region read, which also stays on until
   ``noc_out_valid`` falls;

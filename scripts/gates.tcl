@@ -9,11 +9,12 @@ set gates {
 }
 set roots {noc_clk u_noc_mux mem_clk u_mem_mux apb_clk u_apb_mux}
 # registers that may run on a root clock; the mem side's busy status launches the
-# busy crossing into noc_clk and must follow the engines while their gates are shut
+# busy crossing into noc_clk and must follow the engines while their gates are shut,
+# and the hub's discard of a waiting part 0 wakes the mover
 set ungated_groups {
   {hub input register and FIFO pointers} {^u_hub\.(in_flit|in_valid|head|tail|filled)\y}
   {credit counters} {^u_hub\.(credits_owed|out_credits|noc_in_credit)\y}
-  {wake logic} {^u_hub\.in_(wake|waiting)\y|^u_wake\.}
+  {wake logic} {^u_hub\.(in_(wake|waiting)|mv_discard)\y|^u_wake\.}
   {synchronizers and reset control} {sync_stage[12]|reset_stage[12]|^u_reset_ctrl\.}
   {busy status crossing source} {^mem_busy_status\y}
   {APB registers and status} {^u_apb\.|^u_apb_reset_sync\.|^u_cfg_cdc\.|^u_hub\.(drop|err)_(count|event)\y}
