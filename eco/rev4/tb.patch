@@ -552,3 +552,103 @@
      u_apb.expect_read(REG_ID, ID_VALUE);
      u_apb.access(REG_ID, 1'b1, 32'h1234_5678, 4'hF, value, error);
      u_apb.expect_read(REG_ID, ID_VALUE);
+@@ -3022,6 +3453,8 @@
+     finish_test();
+   endtask
+ 
++  bit test_chosen;
++
+   initial begin
+     test_name = "workload";
+     seed = 1;
+@@ -3037,17 +3470,7 @@
+     u_axi.seed(longint'(seed));
+     $display("test %s seed %0d noc_clk period %0.3f ns", test_name, seed, noc_period);
+     case (test_name)
+-      "workload": test_workload();
+-      "idle": test_idle();
+-      "latency": test_latency();
+-      "random": test_random();
+-      "noc_reset": test_noc_reset();
+-      "mem_reset": test_mem_reset();
+-      "apb_reset": test_apb_reset();
+-      "errors": test_errors();
+-      "backpressure": test_backpressure();
+-      "apb": test_apb();
+-      "transform": test_transform();
++      "workload", "idle", "latency", "random", "noc_reset", "mem_reset", "apb_reset", "errors", "backpressure", "apb", "transform": test_chosen = 1'b1;
+       default: begin
+         fail($sformatf("no test named %s", test_name));
+         conclude();
+@@ -3055,4 +3478,71 @@
+     endcase
+   end
+ 
++  // one process per run, so that each run's inlined tasks compile as a function of their own
++  initial begin
++    wait (test_chosen);
++    if (test_name == "workload")
++      test_workload();
++  end
++
++  initial begin
++    wait (test_chosen);
++    if (test_name == "idle")
++      test_idle();
++  end
++
++  initial begin
++    wait (test_chosen);
++    if (test_name == "latency")
++      test_latency();
++  end
++
++  initial begin
++    wait (test_chosen);
++    if (test_name == "random")
++      test_random();
++  end
++
++  initial begin
++    wait (test_chosen);
++    if (test_name == "noc_reset")
++      test_noc_reset();
++  end
++
++  initial begin
++    wait (test_chosen);
++    if (test_name == "mem_reset")
++      test_mem_reset();
++  end
++
++  initial begin
++    wait (test_chosen);
++    if (test_name == "apb_reset")
++      test_apb_reset();
++  end
++
++  initial begin
++    wait (test_chosen);
++    if (test_name == "errors")
++      test_errors();
++  end
++
++  initial begin
++    wait (test_chosen);
++    if (test_name == "backpressure")
++      test_backpressure();
++  end
++
++  initial begin
++    wait (test_chosen);
++    if (test_name == "apb")
++      test_apb();
++  end
++
++  initial begin
++    wait (test_chosen);
++    if (test_name == "transform")
++      test_transform();
++  end
++
+ endmodule

@@ -20,7 +20,7 @@ for {set step 0} {$step < 100} {incr step} {
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
-      if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [$master getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(INV|BUF|HB)} [$master getName]]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal]} { lappend nets [$output getNet] }
         }
