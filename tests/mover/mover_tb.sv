@@ -44,6 +44,10 @@ module mover_tb;
   logic         mv_busy;
   logic [4:0]   mv_queue_count;
   logic         mv_queue_full;
+  // revision 4: the waiting part 0 seen by the hub, and the hub's discard of it
+  logic         mv_waiting;
+  logic [7:0]   mv_waiting_source;
+  logic         mv_discard = 1'b0;
 
   mgw_mover dut (.*, .clk(clk), .rst(rst), .mem_up(mem_up), .cfg_node_id(node_id), .cfg_apertures(apertures));
 
