@@ -8,8 +8,8 @@ macro area from ``report_design_area``, and cells are placed standard cells
 without taps, fill and decap. A dash marks a figure that the run did not
 produce. ``signoff.csv`` holds the figures of the last whole sign-off run of
 each configuration (``mgw`` for release 1.0, ``mgw-rev2`` for revision 2,
-``mgw-base2`` for release 2.0.1, ``mgw-rev3`` for release 2.1; ``mgw-rev4``
-for release 2.2 has none yet),
+``mgw-base2`` for release 2.0.1, ``mgw-rev3`` for release 2.1 and ``mgw-rev4``
+for release 2.2),
 written by ``signoff run signoff/NAME.toml --record``. An ECO row gives the
 flow's own slack of the ECO stage.
 
@@ -385,3 +385,21 @@ flow's own slack of the ECO stage.
      - -
      - -
      - 68,856
+   * - 023, release 2.2 on revision 4
+     - final
+     - +28.8
+     - 0
+     - +15.0
+     - -
+     - -
+     - 17,526
+     - 68,702
+   * - sign-off of 023 (FAIL on the fault's bench)
+     - sign-off
+     - +40.1
+     - 0
+     - +12.8 (FF)
+     - -
+     - 0
+     - -
+     - 68,702

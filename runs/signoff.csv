@@ -91,3 +91,26 @@ mgw-rev3,setup_slack_ns,0.076771
 mgw-rev3,synth_cells,60097
 mgw-rev3,timed_endpoints,90743
 mgw-rev3,wire_length_um,591963
+mgw-rev4,bench_copy_granules_per_cycle,1
+mgw-rev4,bench_idle_end_ns,5155.5
+mgw-rev4,bench_idle_start_ns,715.5
+mgw-rev4,bench_inbound_drop_flits_per_cycle,1
+mgw-rev4,bench_inbound_flits_per_cycle,0.6224
+mgw-rev4,bench_load_end_ns,11856.3
+mgw-rev4,bench_load_start_ns,9133.7
+mgw-rev4,bench_read_granules_per_cycle,0.9998
+mgw-rev4,bench_read_latency_cycles,9
+mgw-rev4,bench_transform_latency_cycles,13
+mgw-rev4,cell_area_um2,12663
+mgw-rev4,core_area_um2,32978.2
+mgw-rev4,die_area_um2,33783.6
+mgw-rev4,excepted_endpoints,680
+mgw-rev4,exceptions,32
+mgw-rev4,hold_slack_ns,0.012842
+mgw-rev4,max_delays_ns,1.888
+mgw-rev4,period_ns,0.888
+mgw-rev4,power_mw,67.9972
+mgw-rev4,setup_slack_ns,0.040133
+mgw-rev4,synth_cells,59836
+mgw-rev4,timed_endpoints,90818
+mgw-rev4,wire_length_um,594250
