@@ -169,6 +169,57 @@ either 1.x release in the top without a change there. For an integrator:
   delays, the one that the view script picks on 2.1's timing; the values of
   the delays are those of 2.0.1.
 
+Release 2.2
+-----------
+
+Release 2.2 is revision 4 of the function laid out anew with release 2.0.1's
+flow (``doc/plan.rst``, Release 2.2). Outline, pins, pin order, supply pins,
+grid, macro places and abstract (``views/mgw.lef``) are release 2.0.1's, so it
+replaces release 2.1, 2.0.1, 2.0 or either 1.x release in the top without a
+change there. Release 2.1 was not signed off. For an integrator:
+
+* Function (``doc/interface.rst``, revision 4): flits behind a read that waits
+  for a tag stay in the input FIFO, a read's aperture and the memory side's
+  state are taken as it leaves the FIFO, any other flit of a waiting part 0's
+  source discards that part 0, register accesses complete while the noc side
+  is in reset, and a mover record after a memory reset is written. ``ID`` reads
+  0x4D475704.
+* The timing models, SDCs, netlist, SPEF, database, GDS and spare cells are
+  new, built by ``make rev4-views``; the small text views in ``views/rev4/``
+  are release 2.2's. The top balances its clocks with the figures below and
+  ``views/rev4/mgw_clock_tree.rpt``.
+* Power at the workload is 68.00 mW at TT by the sign-off's measure, of which
+  the standard cells take 17.00 mW and the macros 51.00 mW. The static drop is
+  16.9 mV on VSS and 14.9 mV on VDD (2.68% and 2.36% of 0.63 V), at the same
+  register file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - SS earliest, latest (ps)
+     - FF earliest, latest (ps)
+     - Release 2.0.1, SS / FF latest (ps)
+   * - ``noc_clk``
+     - func
+     - 180.8, 288.7
+     - 111.5, 182.4
+     - 278.9 / 175.4
+   * - ``mem_clk``
+     - func
+     - 141.7, 211.9
+     - 88.9, 133.4
+     - 207.4 / 131.6
+   * - ``scan_clk``
+     - shift
+     - 179.8, 286.9
+     - 110.8, 181.0
+     - 277.2 / 174.0
+
+Figures of release 2.2 are from run 023 (``runs/023-release-2.2.rst``) and its
+views.
+
 The small text views are committed in ``views/``. Sign-off's ``rebuilt`` check
 proves each equal to a fresh ``make views``. The others are built into
 ``build/mgw/views/`` and are listed with their SHA-256 sums in the release

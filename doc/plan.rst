@@ -733,3 +733,27 @@ the transform would still take the 147 gates of revision 2, 145 of their own
 kind and 2 by substitution. ``grid_0_2`` and ``grid_1_0`` keep 18 and 20 gates
 and take a change of about 8 gates of revision 2's kinds, the other 28
 clusters as before (10 to 17 gates).
+
+Release 2.2: revision 4 laid out anew
+-------------------------------------
+
+Release 2.2 is revision 4 (``doc/interface.rst``) laid out with release
+2.0.1's flow and settings (``flow/base2/``, ``flow/rev4/rev4.mk``) into
+``build/rev4/``. Its change reaches ten modules and adds 17 flops: the read
+intake keeps the aperture entry and the memory state of each read from the
+cycle it leaves the input FIFO and holds the FIFO head while a taken read
+waits for a tag, the hub tells the descriptor queue when another flit of a
+waiting part 0's source leaves the FIFO, the control side answers register
+accesses itself while the noc side is in reset, and a free write record clears
+its abort flag. The hold term enters the hub's head decode, which also feeds
+the regional wake terms, so the change is placed and timed with the rest
+rather than wired onto spares, and release 2.2 carries all of release 2.0.1's
+spare cells free for a later change.
+
+Synthesis keeps 387 second-level gates for 10,637 of 21,697 flops (49.0%),
+against 382 for 10,508 in release 2.0.1. One new register word, the read
+intake's ``request_entry``, has no slack in release 1.0, so the gate rules
+leave out the 32-bit bank that it shares with ``request_addr`` and its
+registers keep their multiplexers. Outline, pins, pin order,
+supply pins, macro places, grid and abstract are release 2.0.1's. Figures of
+the layout are in the README (run 023).
