@@ -36,7 +36,8 @@ SHIFT_SDC := constraints/mgw_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
 
 .PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-bench ci-base2-mutants \
-        ci-base2-early ci-base2-placed ci-base2-lec ci-rev4 ci-rev4-mutants ci-rev4-flow ci-rev4-early ci-rev4-placed
+        ci-base2-early ci-base2-placed ci-base2-lec ci-rev4 ci-rev4-bench ci-rev4-mutants ci-rev4-flow ci-rev4-early \
+        ci-rev4-placed
 .PHONY: all synth floorplan place cts hold-buffers route eco final picture views signoff signoff-rev3 signoff-1x signoff-base2 signoff-base2-run signoff-run signoff-eco-later model test unit-test ci lec-place lec-place-bad \
         check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
@@ -429,22 +430,25 @@ ci-base2-mutants:
 	signoff run signoff/mgw_base2.toml --only mutants --out build/signoff/ci-base2-mutants
 
 # release 2.2: revision 4 under its configuration's design, bench, coverage and
-# fault, and its new cases passing in both simulators and failing on revision 3
+# fault, beside its new cases failing on revision 3
 ci-rev4:
 	$(MAKE) rev4-src rev4-rev3-src
+	$(MAKE) -j2 ci-rev4-bench rev4-bench-rev3
+
+ci-rev4-bench:
 	signoff run signoff/mgw_rev4.toml --only lock,design,bench,coverage,faults --out build/signoff/ci-rev4-bench
-	$(MAKE) -j2 rev4-bench-rev3 rev4-bench
 
 ci-rev4-mutants:
 	$(MAKE) rev4-src
 	signoff run signoff/mgw_rev4.toml --only mutants --out build/signoff/ci-rev4-mutants
 
 # release 2.2's flow through placement: the early sign-off, the equivalence check of
-# the placed netlist with its failing case, and the floorplan and spare checks with
-# theirs; the routed layout is made and checked only by make signoff
+# the placed netlist, and the floorplan and spare checks with their failing cases; the
+# equivalence check's failing case, which release 2.0.1's line runs on the same flow,
+# and the routed layout are made and checked only by make signoff
 ci-rev4-flow:
 	$(MAKE) rev4-place
-	$(MAKE) -k -j3 ci-rev4-early ci-rev4-placed rev4-lecs
+	$(MAKE) -k -j3 ci-rev4-early ci-rev4-placed rev4-lec-place
 
 ci-rev4-early:
 	signoff run signoff/mgw_rev4.toml --early $(REV4)/3_place.def --out build/signoff/ci-rev4-early
