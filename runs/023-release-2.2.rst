@@ -158,5 +158,5 @@ Not run
 
 The whole sign-off was not repeated after the bench mend, and no release run
 on a fresh clone was made for release 2.2. The layout was built once; that it
-repeats byte for byte is not shown. CI was rehearsed on a clean clone of
-``ffeb704`` (@@CI@@).
+repeats byte for byte is not shown. CI was rehearsed on clean clones of
+``ffeb704`` (passed in 1,568 s) and ``79776c2`` (passed in 1,389 s).
