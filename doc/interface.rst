@@ -672,5 +672,5 @@ granule, and is at most 16.
 
 A read stream sustains 0.9998 granule per ``mem_clk`` cycle with 16 tags and
 100 cycles of memory latency (testbench ``workload``, sign-off bench check of
-run 021). A memory-to-memory copy moves one granule per ``mem_clk`` cycle each
+run 023). A memory-to-memory copy moves one granule per ``mem_clk`` cycle each
 way. A staging-to-staging copy moves 0.5 granule per ``noc_clk`` cycle.
