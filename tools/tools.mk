@@ -42,3 +42,6 @@ tools-present:
 
 # metal-only change of release 2.1: defines route_layers_of_nets for flow/rev3/edit.tcl
 REV3_ROUTE_HOOK := tools/rev3_route.tcl
+
+# release 2.2's layout: defines repair_hold_failing for flow/rev4/hook.tcl
+export HOLD_REPAIR_HOOK := tools/hold_repair.tcl
