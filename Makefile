@@ -33,7 +33,8 @@ DESIGN_JSON ?= design.json
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 FUNC_SDC := constraints/mgw_func.sdc
 SHIFT_SDC := constraints/mgw_shift.sdc
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK)
+FLOW_HOOK_INPUTS ?=
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/query.tcl $(FUNC_SDC) $(FLOW_HOOK) $(FLOW_HOOK_INPUTS)
 
 .PHONY: ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-bench ci-base2-mutants \
         ci-base2-early ci-base2-placed ci-base2-lec ci-rev4 ci-rev4-bench ci-rev4-mutants ci-rev4-flow ci-rev4-early \
@@ -316,8 +317,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 7
 signoff:
 	rm -rf $(BASE2) $(REV4)
-	$(MAKE) base2-final
-	$(MAKE) rev4-final
+	$(MAKE) -j2 base2-final rev4-final
 	$(MAKE) rev4-views place
 	$(MAKE) rev4-check-floorplan rev4-check-drop-in rev4-check-drop-in-bad
 	@status=0; $(MAKE) -k -j9 signoff-rev4-run rev4-lecs rev4-checks-layout rev4-checks-bad rev4-check-views \

@@ -3,6 +3,7 @@
 # new layout with the same bounds. The equivalence jobs get a folder of their own,
 # so that they can run beside release 2.0.1's in build/lec.
 REV4_MAKE = $(MAKE) --no-print-directory FLOW_BASE=base2 BUILD=$(REV4) DESIGN_JSON=$(REV4)/src/design.json \
+  FLOW_HOOK=flow/rev4/hook.tcl FLOW_HOOK_INPUTS="flow/base2/hook.tcl $(HOLD_REPAIR_HOOK)" \
   VIEWS_COMMITTED_DIR=views/rev4 LEC_BUILD=$(REV4)/lec CHECK_DESIGN=$(REV4)/src/design.json \
   SIGNOFF_RUN=build/signoff/mgw-rev4
 REV4_TARGETS := synth floorplan place cts route eco final picture views check-views check-views-bad \
