@@ -203,22 +203,22 @@ change there. Release 2.1 was not signed off. For an integrator:
      - Release 2.0.1, SS / FF latest (ps)
    * - ``noc_clk``
      - func
-     - 180.8, 288.7
-     - 111.5, 182.4
+     - 181.3, 288.6
+     - 111.6, 182.5
      - 278.9 / 175.4
    * - ``mem_clk``
      - func
-     - 141.7, 211.9
-     - 88.9, 133.4
+     - 141.7, 210.4
+     - 88.9, 132.4
      - 207.4 / 131.6
    * - ``scan_clk``
      - shift
-     - 179.8, 286.9
-     - 110.8, 181.0
+     - 180.4, 286.8
+     - 110.9, 181.1
      - 277.2 / 174.0
 
-Figures of release 2.2 are from run 023 (``runs/023-release-2.2.rst``) and its
-views.
+Figures of release 2.2 are from run 024 (``runs/024-release-2.2-hold-buffers.rst``)
+and its views.
 
 The small text views are committed in ``views/``. Sign-off's ``rebuilt`` check
 proves each equal to a fresh ``make views``. The others are built into

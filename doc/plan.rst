@@ -756,4 +756,30 @@ intake's ``request_entry``, has no slack in release 1.0, so the gate rules
 leave out the 32-bit bank that it shares with ``request_addr`` and its
 registers keep their multiplexers. Outline, pins, pin order,
 supply pins, macro places, grid and abstract are release 2.0.1's. Figures of
-the layout are in the README (run 023).
+the layout are in the README (run 024).
+
+Two steps of release 2.0.1's flow are changed for release 2.2 by its hook
+(``flow/rev4/hook.tcl``), which sources release 2.0.1's hook and adds to it,
+so that release 2.0.1 builds as before. Both act on hold buffers, which the
+first layout of revision 4 (run 023) had 1,784 of, against the goal of 1,488:
+
+* On the global routes the timing repair swaps thresholds on some 2,000 cells,
+  which left two ends 3.4 and 2.5 ps short of hold. The hold repair, once any
+  end fails, also pads ends that meet narrowly, and put 454 delay cells on
+  them. The hook repairs the failing ends alone first, so the stage's own
+  repair finds none to pad. The rounds on the extracted wires then give each
+  end below their 15 ps margin one delay cell sized for its deficit.
+* The scan clock balance ahead of the root muxes adds whole buffers until a
+  tree lies within half a buffer of the noc tree's mean arrival, which left
+  the mem tree 8.8 ps later than the noc tree in shift mode. The shift mode
+  times every input port against the mean ``scan_clk`` arrival, which the noc
+  registers set, so the round after routing in shift mode bought those ps
+  back on 227 ``axi_rdata`` paths. The hook sets each chain again to the
+  length and thresholds of its buffers whose mean arrival at SS lies nearest
+  the noc tree's: the mem tree is then 1.2 ps before it, with 2 buffers of
+  which one is RVT, and the apb tree 0.6 ps before it, with 6 buffers of
+  which two are RVT.
+
+With both, release 2.2 has 1,256 hold buffers and delay cells (release
+2.0.1: 1,307). The tree stage adds 1,040 of them, the global routes 36 and
+the rounds on the extracted wires 180.

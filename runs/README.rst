@@ -403,3 +403,30 @@ flow's own slack of the ECO stage.
      - 0
      - -
      - 68,702
+   * - 024a, release 2.2, hold repaired at failing ends only
+     - final
+     - +27.8
+     - 0
+     - +15.0
+     - -
+     - 0
+     - 17,511
+     - 68,430
+   * - 024b, release 2.2, and the scan clock balance trimmed
+     - final
+     - +41.3
+     - 0
+     - +15.0
+     - -
+     - 0
+     - 17,504
+     - 68,176
+   * - sign-off of 024b (``make signoff``, SIGNOFF PASS)
+     - sign-off
+     - +48.9
+     - 0
+     - +10.6 (shift FF)
+     - -
+     - 0
+     - -
+     - 68,176

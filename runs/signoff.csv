@@ -101,16 +101,16 @@ mgw-rev4,bench_load_start_ns,9133.7
 mgw-rev4,bench_read_granules_per_cycle,0.9998
 mgw-rev4,bench_read_latency_cycles,9
 mgw-rev4,bench_transform_latency_cycles,13
-mgw-rev4,cell_area_um2,12663
+mgw-rev4,cell_area_um2,12641.3
 mgw-rev4,core_area_um2,32978.2
 mgw-rev4,die_area_um2,33783.6
 mgw-rev4,excepted_endpoints,680
 mgw-rev4,exceptions,32
-mgw-rev4,hold_slack_ns,0.012842
+mgw-rev4,hold_slack_ns,0.0106
 mgw-rev4,max_delays_ns,1.888
 mgw-rev4,period_ns,0.888
-mgw-rev4,power_mw,67.9972
-mgw-rev4,setup_slack_ns,0.040133
+mgw-rev4,power_mw,67.9692
+mgw-rev4,setup_slack_ns,0.048929
 mgw-rev4,synth_cells,59836
 mgw-rev4,timed_endpoints,90818
-mgw-rev4,wire_length_um,594250
+mgw-rev4,wire_length_um,593593
