@@ -188,9 +188,9 @@ change there. Release 2.1 was not signed off. For an integrator:
   new, built by ``make rev4-views``; the small text views in ``views/rev4/``
   are release 2.2's. The top balances its clocks with the figures below and
   ``views/rev4/mgw_clock_tree.rpt``.
-* Power at the workload is 68.00 mW at TT by the sign-off's measure, of which
-  the standard cells take 17.00 mW and the macros 51.00 mW. The static drop is
-  16.9 mV on VSS and 14.9 mV on VDD (2.68% and 2.36% of 0.63 V), at the same
+* Power at the workload is 67.97 mW at TT by the sign-off's measure, of which
+  the standard cells take 16.97 mW and the macros 51.00 mW. The static drop is
+  16.8 mV on VSS and 14.9 mV on VDD (2.67% and 2.36% of 0.63 V), at the same
   register file.
 
 .. list-table::
