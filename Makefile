@@ -376,6 +376,11 @@ test:
 unit-test: front-test write-test read-test mover-test mover-test-rev2 mover-test-fault infra-test queue-test-rev2 rev3-queue-test rev3-mover-test rev4-mover-test rev4-intake-test rev4-intake-test-on-rev3
 
 # the checks of a landing, in parallel lines; each sign-off run has its own folder
+# The eight sign-off runs of the bench, coverage and mutants compile the testbench
+# side by side. With the command's default core count each, the compilers ran the
+# machine's 47 GB out once (a compiler killed in the bench of mgw); each run gets
+# a share of the cores instead.
+CI_SIGNOFF_CORES := 3
 ci:
 	$(MAKE) eco-src rev4-src rev4-rev3-src
 	$(MAKE) -j12 ci-bench ci-coverage ci-mutants ci-sim ci-flow ci-eco ci-base2 ci-base2-bench ci-base2-mutants \
@@ -383,13 +388,13 @@ ci:
 	$(MAKE) base2-check-drop-in base2-check-drop-in-bad
 
 ci-bench:
-	signoff run signoff/mgw.toml --only lock,design,bench --out build/signoff/ci-bench
+	signoff run signoff/mgw.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci-bench
 
 ci-coverage:
-	signoff run signoff/mgw.toml --only coverage --out build/signoff/ci-coverage
+	signoff run signoff/mgw.toml -j $(CI_SIGNOFF_CORES) --only coverage --out build/signoff/ci-coverage
 
 ci-mutants:
-	signoff run signoff/mgw.toml --only mutants --out build/signoff/ci-mutants
+	signoff run signoff/mgw.toml -j $(CI_SIGNOFF_CORES) --only mutants --out build/signoff/ci-mutants
 
 ci-sim:
 	$(MAKE) xcheck test-random-start unit-test
@@ -398,7 +403,7 @@ ci-sim:
 # checks failing on the release's RTL
 ci-eco:
 	$(MAKE) eco-src
-	signoff run signoff/mgw_eco.toml --only design,bench --out build/signoff/ci-eco-bench
+	signoff run signoff/mgw_eco.toml -j $(CI_SIGNOFF_CORES) --only design,bench --out build/signoff/ci-eco-bench
 	$(MAKE) eco-bench-rev1
 
 # release 2.0: its configuration's design, bench, coverage and mutants, and its flow
@@ -423,11 +428,11 @@ ci-base2-placed:
 
 ci-base2-bench:
 	$(MAKE) eco-src
-	signoff run signoff/mgw_base2.toml --only design,bench,coverage --out build/signoff/ci-base2-bench
+	signoff run signoff/mgw_base2.toml -j $(CI_SIGNOFF_CORES) --only design,bench,coverage --out build/signoff/ci-base2-bench
 
 ci-base2-mutants:
 	$(MAKE) eco-src
-	signoff run signoff/mgw_base2.toml --only mutants --out build/signoff/ci-base2-mutants
+	signoff run signoff/mgw_base2.toml -j $(CI_SIGNOFF_CORES) --only mutants --out build/signoff/ci-base2-mutants
 
 # release 2.2: revision 4 under its configuration's design, bench, coverage and
 # fault, beside its new cases failing on revision 3
@@ -436,11 +441,11 @@ ci-rev4:
 	$(MAKE) -j2 ci-rev4-bench rev4-bench-rev3
 
 ci-rev4-bench:
-	signoff run signoff/mgw_rev4.toml --only lock,design,bench,coverage,faults --out build/signoff/ci-rev4-bench
+	signoff run signoff/mgw_rev4.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,faults --out build/signoff/ci-rev4-bench
 
 ci-rev4-mutants:
 	$(MAKE) rev4-src
-	signoff run signoff/mgw_rev4.toml --only mutants --out build/signoff/ci-rev4-mutants
+	signoff run signoff/mgw_rev4.toml -j $(CI_SIGNOFF_CORES) --only mutants --out build/signoff/ci-rev4-mutants
 
 # release 2.2's flow through placement: the early sign-off, the equivalence check of
 # the placed netlist, and the floorplan and spare checks with their failing cases; the
