@@ -152,5 +152,17 @@ Not run
 
 No release run on a fresh clone with ``--release`` was made for release 2.2,
 and no build on a second machine. ``make rev4-bench`` and ``rev4-bench-rev3``
-were not run again; the RTL and testbench are those of run 023. CI was not
-rehearsed on a clean clone before the landing.
+were not run again; the RTL and testbench are those of run 023.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``cb4d6d7`` with an empty HOME, alone on the
+machine, failed after 1,629 s::
+
+    error run: make exited with 2: c++: fatal error: Killed signal terminated program cc1plus; see build/signoff/ci-bench/bench/compile.log
+
+The kernel had killed the compiler for want of memory, while the eight sign-off
+runs of the bench, coverage and mutants compiled side by side at the command's
+default core count. With three cores for each (``d232073``), the rehearsal on
+a clean clone passed in 1,406 s, with at most 41.0 GB in use.
